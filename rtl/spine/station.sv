@@ -1,0 +1,25 @@
+// One pipeline register stage of the spine, placed at a bank row
+module station #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             valid_in,
+  input  logic [WIDTH-1:0] data_in,
+  output logic             valid_out,
+  output logic [WIDTH-1:0] data_out
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_out <= 1'b0;
+    end else begin
+      valid_out <= valid_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_out <= data_in;
+  end
+
+endmodule
