@@ -19,7 +19,7 @@
   "model": "tb/sdiv_model_pkg.sv",
   "macros": ["sdiv_bank", "fakeram_256x64", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/sdiv_engine/setup.tcl", "sdc": ["constraints/sdiv_engine.func.sdc", "constraints/sdiv_engine.shift.sdc"]},
+  "flow": {"config": "flow/sdiv_engine/setup.tcl", "sdc": ["constraints/sdiv_engine.func.sdc"]},
   "goal": {"figure": "bench_sustained_bins_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

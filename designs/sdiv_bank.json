@@ -16,7 +16,7 @@
   "model": "tb/sdiv_model_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/sdiv_bank/setup.tcl", "sdc": ["constraints/sdiv_bank.func.sdc", "constraints/sdiv_bank.shift.sdc"]},
+  "flow": {"config": "flow/sdiv_bank/setup.tcl", "sdc": ["constraints/sdiv_bank.func.sdc"]},
   "goal": {"figure": "cell_area_um2", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

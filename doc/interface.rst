@@ -195,7 +195,8 @@ A symbol arrives channel by channel: beats 0 to 127 carry channel 0, beats 128
 to 255 channel 1, and so on to channel 7 (1,024 beats). Beat j of a channel
 carries the bins k = 8j to 8j + 7. ``ing_last`` must be high on beat 1023 and
 low on the others. The engine counts the beats itself. When ``ing_last``
-disagrees with its count, it sets STATUS.LAST_ERROR and goes on by its count.
+disagrees with its count on a beat of an active frame, it sets
+STATUS.LAST_ERROR and goes on by its count. Discarded beats are not checked.
 
 While a receive frame is active, ``ing_ready`` is high except in these cycles:
 
@@ -203,7 +204,8 @@ While a receive frame is active, ``ing_ready`` is high except in these cycles:
   and stays low beyond that while the page that the next symbol needs is not
   free.
 * It is low for one cycle when a frame is applied to the receive side while
-  the receive side is idle.
+  the receive side is idle, and beyond that while the page of the frame's
+  first symbol is not free.
 * It is low while the ``clk`` domain is in reset.
 
 Within a symbol, ingress never stalls. With the egress link always ready and
@@ -287,7 +289,9 @@ during a frame changes nothing until the next strobe.
 * A receive frame ends after its FRAME_LEN + 1 symbols when no further set is
   queued. The receive side is then idle and discards ingress beats.
 * Strobes are ignored while CTRL.ENABLE is 0, and running frames go on to
-  their end.
+  their end. A set that is already waiting for the transmit boundary still
+  starts there. A strobe that is held high while ENABLE rises is not a
+  rising edge and does not count.
 
 Registers
 ---------

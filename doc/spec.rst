@@ -42,7 +42,7 @@ hardened bank partition ``sdiv_bank`` beside it, two on each side.
      - 300
    * - ``ingress_port``
      - spine
-     - skid buffer, beat counters, page states, ``ing_ready``
+     - port registers, beat counters, page states, ``ing_ready``
      - 1,200
    * - ``index_gen``, ``write_xbar``
      - spine

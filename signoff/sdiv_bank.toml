@@ -28,3 +28,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# Port budgets of the partition, from the top floorplan: each side of the boundary takes 200 ps of
+# the period (doc/spec.rst, Budgets).
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -34,3 +34,71 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# Ports that the specification's budgets leave out: the AHB reset, which is synchronous to hclk and
+# takes the AHB budget, the scan pins, the clocks and rst_n, which is timed by its bound alone.
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.10]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# In shift each side of a scan pin takes 40% of the 10 ns period, and the functional pins keep
+# their functional budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ing_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "frame_strobe"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.10]
+output_ns = [0.0, 1.10]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
