@@ -1,0 +1,7 @@
+# sdiv_bank clock tree settings
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and above, at 19.
+set_wire_rc -clock -layer M5
+set cts_args {-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load}
+set hold_margin 15

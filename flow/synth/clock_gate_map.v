@@ -1,0 +1,14 @@
+// clock_gate wrapper onto the kit's integrated clock gate
+module clock_gate (clk, enable, test_enable, gated_clk);
+  input clk;
+  input enable;
+  input test_enable;
+  output gated_clk;
+
+  ICGx1_ASAP7_75t_R _TECHMAP_REPLACE_ (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+endmodule
