@@ -220,7 +220,10 @@ was cut by a reset. The receive side of a frame starts at the first beat
 accepted after it has been applied, which is taken as beat 0 of symbol 0. The
 sender must therefore start a frame's first symbol no earlier than 8 cycles
 after the strobe that starts it, and, after a reset, strobe only once the old
-symbols have drained.
+symbols have drained. Because a received symbol is the echo of a transmitted
+one, the last beat of receive symbol n of a frame must come after the last
+beat of transmit symbol n on the transmit port. The engine counts a frame's
+symbols on both sides and relies on this order when a strobe cuts a frame.
 
 Egress
 ------
@@ -323,7 +326,7 @@ answer with no wait state.
    * - 0x0008
      - STATUS
      - RO/W1C bridge
-     - 0
+     - 0x2
      - bit 0 ENABLED, bit 1 IDLE, bit 2 TX_ACTIVE, bit 3 RX_ACTIVE,
        bits 5:4 QUEUE (entries), bit 6 STROBE_WAITING, bit 8 STROBE_LOST
        (sticky, write 1 to clear), bit 9 LAST_ERROR (sticky, write 1 to clear)
