@@ -1,4 +1,4 @@
-# Physical flow of sdiv_bank and sdiv_engine: make synth|floorplan|gplace|place|report|views|cts BLOCK=...
+# Physical flow of sdiv_bank and sdiv_engine: make synth|floorplan|gplace|place|cts|grt|route|eco|final|gds|views|report BLOCK=...
 
 BLOCK ?= sdiv_bank
 THREADS ?= 8
@@ -21,15 +21,22 @@ RTL_FILES := $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_
 SYNTH_HIERARCHY := flat
 SYNTH_BLOCK_LIBS :=
 BLOCK_VIEWS :=
+STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+BLOCK_GDS :=
 else ifeq ($(BLOCK),sdiv_engine)
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/spine/*.sv)) $(RTL_DIR)/sdiv_engine.sv
 SYNTH_HIERARCHY := keep
 SYNTH_BLOCK_LIBS := build/sdiv_bank/views/sdiv_bank_SS.lib
 BLOCK_VIEWS := $(foreach view,sdiv_bank.lef sdiv_bank_SS.lib sdiv_bank_TT.lib sdiv_bank_FF.lib,build/sdiv_bank/views/$(view))
+STREAM_LEFS := build/sdiv_bank/views/sdiv_bank.lef
+BLOCK_GDS := build/sdiv_bank/6_final.gds
 else
 $(error BLOCK must be sdiv_bank or sdiv_engine)
 endif
 SYNTH_PERIOD := 1000
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Stage NAME OUTPUT INPUTS COMMAND: runs COMMAND unless OUTPUT exists and the content hash of INPUTS,
 # settings and tools equals the one stored when OUTPUT was made.
@@ -53,7 +60,7 @@ endef
 
 COMMON := $(LIB)/setup.tcl $(OWN)/setup.tcl
 
-.PHONY: synth floorplan gplace place cts eco views report check ci clean
+.PHONY: synth floorplan gplace place cts grt route eco final gds views report check ci clean
 
 synth:
 	$(if $(strip $(RTL_FILES)),,$(error no RTL for $(BLOCK) under $(RTL_DIR)))
@@ -82,15 +89,40 @@ place: gplace
 
 cts: place
 	$(call stage,4_cts,$(BUILD_DIR)/4_cts.odb,$(BUILD_DIR)/3_place.odb \
-	  $(COMMON) $(LIB)/run_cts.tcl $(OWN)/place.tcl $(OWN)/clock.tcl $(SDC) $(BLOCK_VIEWS),\
+	  $(COMMON) $(LIB)/run_cts.tcl $(LIB)/clock.tcl $(OWN)/place.tcl $(OWN)/clock.tcl $(SDC) $(BLOCK_VIEWS),\
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_cts.tcl)
 
-# One repair round on a saved stage: make eco ECO_STAGE=3_place
-ECO_STAGE ?= 3_place
-eco:
-	$(call stage,eco_$(ECO_STAGE),$(BUILD_DIR)/$(ECO_STAGE)_eco.odb,$(BUILD_DIR)/$(ECO_STAGE).odb \
-	  $(COMMON) $(LIB)/run_eco.tcl $(OWN)/place.tcl $(OWN)/eco.tcl $(SDC) $(BLOCK_VIEWS),\
-	  ECO_STAGE=$(ECO_STAGE) timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_eco.tcl)
+grt: cts
+	$(call stage,5_1_grt,$(BUILD_DIR)/5_1_grt.odb,$(BUILD_DIR)/4_cts.odb \
+	  $(COMMON) $(LIB)/run_grt.tcl $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(SDC) $(BLOCK_VIEWS),\
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_grt.tcl)
+
+route: grt
+	$(call stage,5_route,$(BUILD_DIR)/5_route.odb,$(BUILD_DIR)/5_1_grt.odb \
+	  $(COMMON) $(LIB)/run_route.tcl $(OWN)/route.tcl $(BLOCK_VIEWS),\
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_route.tcl)
+
+# Repair round on the routed database, with the edits in flow/BLOCK/eco.tcl
+eco: route
+	$(call stage,5_eco,$(BUILD_DIR)/5_eco.odb,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef \
+	  $(COMMON) $(LIB)/run_eco.tcl $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/eco.tcl $(SDC) $(BLOCK_VIEWS),\
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_eco.tcl)
+
+# Final database, DEF, netlist and SPEF, then timing of each mode at SS, TT and FF
+final: eco
+	$(call stage,6_final,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/5_eco.odb $(COMMON) $(LIB)/run_final.tcl $(BLOCK_VIEWS),\
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_final.tcl)
+	$(call stage,report_final,$(BUILD_DIR)/reports/final_shift.rpt,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+	  $(COMMON) $(LIB)/report_final.tcl $(LIB)/clock.tcl $(SDC) $(BLOCK_VIEWS),\
+	  for mode in func shift; do MODE=$$mode CORNERS="SS TT FF" timeout 1h $(OPENROAD) $(LIB)/report_final.tcl || exit 1; done)
+
+# GDS from the final DEF with the kit's cells and the hardened blocks merged in, and a picture of it
+gds: final
+	$(call stage,gds,$(BUILD_DIR)/6_final.gds,$(BUILD_DIR)/6_final.def $(LIB)/stream.py $(LIB)/layout_picture.py \
+	  $(KIT_LEFS) $(STREAM_LEFS) $(KIT_GDS) $(BLOCK_GDS),\
+	  timeout 1h python3 $(LIB)/stream.py $(BLOCK) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds \
+	    --lef $(KIT_LEFS) $(STREAM_LEFS) --gds $(KIT_GDS) $(BLOCK_GDS) --empty 'fakeram.*' && \
+	  timeout 30m python3 $(LIB)/layout_picture.py $(BUILD_DIR)/6_final.gds $(BLOCK) $(BUILD_DIR)/reports/6_final.png)
 
 # Placed-stage figures: timing at SS and FF, utilization, congestion and a picture
 report: place
@@ -101,9 +133,10 @@ report: place
 	    > $(BUILD_DIR)/reports/place_congestion.rpt && \
 	  timeout 10m python3 $(LIB)/picture.py $(BUILD_DIR)/reports/3_place.boxes $(BUILD_DIR)/reports/3_place.png)
 
-# Abstract LEF and one timing view per corner, each corner in a session of its own
-views: place
-	$(call stage,views,$(BUILD_DIR)/views/$(BLOCK)_FF.lib,$(BUILD_DIR)/3_place.odb $(COMMON) $(LIB)/write_views.tcl $(SDC),\
+# Abstract LEF and one timing view per corner from the routed database, each corner in a session of its own
+views: final
+	$(call stage,views,$(BUILD_DIR)/views/$(BLOCK)_FF.lib,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+	  $(COMMON) $(LIB)/write_views.tcl $(SDC),\
 	  for corner in SS TT FF; do CORNERS=$$corner timeout 1h $(OPENROAD) $(LIB)/write_views.tcl || exit 1; done)
 
 # Constraint, macro and supply checks on the placed database, in every mode
@@ -122,3 +155,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)
+include ci.mk

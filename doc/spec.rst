@@ -85,9 +85,18 @@ hardened bank partition ``sdiv_bank`` beside it, two on each side.
      - transmit symbol reads, table reads and read-modify-writes
      - 500
 
-These are synthesized estimates. Buffering, scan and the clock tree add about
-a quarter, which gives the planned 22,000 cells per bank and 16,000 in the
-spine as placed. The first synthesis sets the real figures (``runs/``).
+The unit figures were the plan's estimates, and the first synthesis and
+placement replaced them (``runs/placement-1.rst``). A bank synthesizes to
+16,263 cells (2,134 um2) and places as 16,882 cells, 23% under the 22,000 of
+the plan, because the hand-built carry-save multipliers came out smaller than
+estimated. The spine synthesizes to 21,569 cells (3,248 um2) and places as
+22,861, 43% over the 16,000 of the plan. Most of the excess is the 256-bit
+paths, whose station, select and FIFO registers the fixed latency and the
+credit loop need (6,715 flops). Both levels are more than 15% off, so the
+planned sizes are now 17,000 cells per bank and 23,000 in the spine as
+placed, about 91,000 for the engine before the clock trees. No logic was added
+or removed to move these counts, and the lane count stays at the two that the
+mapping needs.
 
 Bank mapping
 ------------
@@ -356,17 +365,20 @@ abutted (189.6 um of macros).
 
 The ten SRAMs cover 8 x 702.2 + 2 x 361.2 = 6,340 um2. The outline is set at
 56% starting utilization (cells and macros over the core) from the cell area
-of the first synthesis. With the planned 2,500 um2 of cells that is a core of
-about 15,800 um2, for example 81 x 196 um.
+of the first synthesis: (2,134 + 6,340) / 0.56 = 15,132 um2. The height is
+fixed by the SRAM columns (189.6 um of macros and their keep-outs), so the core
+is 77.22 x 196.02 um, and the floorplan check measures 55.98%. The plan's
+estimate of 2,500 um2 of cells would have given 81 x 196 um.
 
 The top places ``u_bank0`` (NW, R0), ``u_bank1`` (NE, MY), ``u_bank2``
 (SW, MX) and ``u_bank3`` (SE, R180) at the die's west and east edges, with a
-plain channel of 6 um between the north and south rows (at most 10 um). The
-spine between them is about 40 um wide. It carries about 780 vertical signals
+plain channel of 6.2 um between the north and south rows (at most 10 um). The
+die is 206.60 x 402.84 um, so the spine between the bank columns is 50.0 um
+wide, 10 um more than the plan's 40 um because the banks came out narrower
+than planned and the die width was kept. It carries about 780 vertical signals
 through its middle (ingress beat, north read data, symbols, table bus and
 control), about 23 um of M3, M5 and M7 at the usable share of tracks. Its
-north and south edges carry about 370 and 400 pins on M5 and M7. The die is
-about 206 x 402 um. The spine holds the station rows at the two bank rows,
+north and south edges carry 386 and 395 pins on M5 and M7. The spine holds the station rows at the two bank rows,
 the ingress port, index generator and AHB slave at the north end, and the
 egress reader, FIFO and transmit assembly at the south end. The clock enters
 at the north edge and its trunk runs down the spine. Each bank's ``clk`` pin

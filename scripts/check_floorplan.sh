@@ -9,7 +9,7 @@ if [ $# -eq 2 ]; then
   runs=("$1 $2")
 elif [ $# -eq 0 ]; then
   runs=("sdiv_bank build/sdiv_bank")
-  if [ -d build/sdiv_engine ]; then
+  if [ -f build/sdiv_engine/3_place.odb ]; then
     runs+=("sdiv_engine build/sdiv_engine")
   fi
 else

@@ -1,5 +1,6 @@
 # Stage 4: clock tree, then port budgets against the built tree and timing repair at SS and FF
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/clock.tcl
 
 load_stage $build_dir/3_place.odb
 read_flow_constraints
@@ -7,20 +8,44 @@ source $flow_dir/$block_name/place.tcl
 source $flow_dir/$block_name/clock.tcl
 estimate_parasitics -placement
 
+# tree
+set detached {}
+if {[info exists macro_clock_masters]} {
+  set detached [detach_macro_clocks $macro_clock_masters $macro_clock_pin]
+}
 clock_tree_synthesis {*}$cts_args
+recentre_clock_buffers $recentre_distance
+if {[llength $detached]} {
+  attach_macro_clocks $detached BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L $macro_clock_levels
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # The port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-report_clock_skew
 
+# repair
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold
+detailed_placement
+check_placement -verbose
 write_stage 4_cts
+
+# reports in the functional mode
+read_constraints
+estimate_parasitics -placement
+file mkdir $build_dir/reports
+sta::redirect_file_begin $build_dir/reports/cts_clock.rpt
+puts "$block_name after the tree and repair, parasitics estimated from placement"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+puts "\nInsertion delay at the register clock pins (ps)"
+clock_latency_report clk
+report_clock_skew -digits 1
+sta::redirect_file_end

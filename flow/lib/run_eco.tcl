@@ -1,16 +1,31 @@
-# One repair round on a saved stage (ECO_STAGE), written back as ECO_STAGE with _eco appended
+# Stage 5.2: repair round on the routed database with its extracted parasitics, from flow/BLOCK/eco.tcl
 source [file dirname [info script]]/setup.tcl
 
-set stage $::env(ECO_STAGE)
-load_stage $build_dir/$stage.odb
+load_stage $build_dir/5_route.odb
+set ::clock_tree_built 1
 read_flow_constraints
-if {[string match 4_* $stage] || [string match 5_* $stage]} {
-  set_propagated_clock [all_clocks]
-  set ::clock_tree_built 1
-  read_flow_constraints
+foreach corner [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS FF"}] {
+  read_spef -corner $corner $build_dir/5_route.spef
 }
 source $flow_dir/$block_name/place.tcl
-estimate_parasitics -placement
+source $flow_dir/$block_name/clock.tcl
+source $flow_dir/$block_name/route.tcl
+report_worst_slack -max
+report_worst_slack -min
+
+# Each net is known by its pins and their places, so that the round can tell which ones it changed.
+proc net_prints {} {
+  set prints {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    dict set prints [$net getName] [lsort $pins]
+  }
+  return $prints
+}
 
 # Cells that the round leaves alone stay where they are: only new and resized cells move.
 set block [ord::get_db_block]
@@ -20,9 +35,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 }
+set prints [net_prints]
 
+global_route -start_incremental
 source $flow_dir/$block_name/eco.tcl
-
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -36,7 +52,23 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-write_stage ${stage}_eco
+
+# Changed nets lose their wires and are routed again, globally and then in detail.
+set changed 0
+dict for {name pins} [net_prints] {
+  if {[dict exists $prints $name] && [dict get $prints $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+utl::report "ECO: $changed nets changed"
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
+if {$changed} {
+  detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
+}
+if {![design_is_routed]} {
+  utl::error FLW 42 "nets are left unrouted after the ECO"
+}
+write_stage 5_eco

@@ -94,3 +94,14 @@ proc write_stage {name} {
   global_connect
   write_db $build_dir/$name.odb
 }
+
+# Hold is repaired in two rounds. With the scan enable free, every path gets the small shift margin: the
+# scan input of an unstitched flop reads its own output, where a margin for the top serves nothing and
+# cost 840 buffers in a bank. The functional paths then get the full margin under the mode's case analysis.
+proc repair_hold {} {
+  global hold_margin shift_hold_margin
+  repair_timing -hold -hold_margin $shift_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  unset_case_analysis [get_ports scan_en]
+}

@@ -4,4 +4,7 @@
 set_wire_rc -clock -layer M5
 set cts_args {-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -dont_use_dummy_load}
-set hold_margin 15
+set recentre_distance 20
+
+set hold_margin 10
+set shift_hold_margin 5

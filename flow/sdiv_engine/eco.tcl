@@ -1,3 +1,3 @@
-# sdiv_engine repair round: setup first, then hold at SS and FF
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin 15
+# sdiv_engine repair round on the routed database: setup, then hold at SS and FF
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_hold

@@ -38,7 +38,7 @@ expect() {
 }
 
 expect sdiv_bank floorplan_bad "east edge pins" "macro orientation" "starting utilization"
-if [ -d build/sdiv_engine ]; then
+if [ -f build/sdiv_engine/3_place.odb ]; then
   expect sdiv_engine floorplan_bad_top "scan chain clocks" "scan chain ends"
 fi
 exit $status

@@ -1,0 +1,212 @@
+# Clock tree helpers: macro clock pins, leaf nets and latency figures
+
+# The tree builder gives macro clock pins a tree of their own, which it balances coarsely against the
+# registers' (an SRAM was clocked 150 ps before its flops). So the SRAM clock pins are taken off the
+# clock net before the tree is built and hung on the register tree afterwards.
+proc detach_macro_clocks {masters pin_name} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend detached $iterm
+    $iterm disconnect
+  }
+  utl::report "Clock pins of [llength $detached] macros taken off the clock net"
+  return $detached
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]}]
+}
+
+# The buffer that drives a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A leaf net of the free tree is one that a clock buffer drives, that reaches register clock pins, and
+# whose path up to the clock port holds only buffers and inverters. A gated leaf would stop the SRAM.
+proc free_clock_leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[is_register_clock $iterm]} {
+        incr registers
+      }
+    }
+    if {!$registers} continue
+    set up $driver
+    set free 0
+    for {set depth 0} {$depth < 30} {incr depth} {
+      set input_net [[[$up getInst] findITerm A] getNet]
+      if {$input_net eq "NULL"} break
+      if {[llength [$input_net getBTerms]]} {
+        set free 1
+        break
+      }
+      set up [net_driver $input_net]
+      if {$up eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$up getInst] getMaster] getName]]} break
+    }
+    if {$free} {
+      lappend leaves $net $driver
+    }
+  }
+  return $leaves
+}
+
+# Each macro column gets a buffer at the middle of its pin face, whose input hangs on the free tree a
+# given number of levels above the leaves, and each macro a buffer of its own beside its clock pin
+# (25 fF on these SRAMs). The SRAMs are then clocked a little ahead of their registers, which suits
+# their 50 ps input hold, while their setup has several hundred ps to spare.
+proc attach_macro_clocks {iterms column_master macro_master levels} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set leaves [free_clock_leaf_nets]
+  if {![llength $leaves]} {
+    utl::error FLW 30 "no leaf net of the free clock tree found"
+  }
+  set columns {}
+  foreach iterm $iterms {
+    dict lappend columns [[$iterm getBBox] xMin] $iterm
+  }
+  set index 0
+  dict for {x members} $columns {
+    set low 1e12
+    set high 0
+    foreach iterm $members {
+      set low [expr {min($low, [[$iterm getBBox] yMin])}]
+      set high [expr {max($high, [[$iterm getBBox] yMax])}]
+    }
+    set middle [expr {($low + $high) / 2}]
+    set macro_box [[[lindex $members 0] getInst] getBBox]
+    set outward [expr {$x <= [$macro_box xMin] ? -1 : 1}]
+
+    # tap: the nearest leaf buffer, then up the given number of levels
+    set best ""
+    set best_distance 0
+    foreach {net driver} $leaves {
+      lassign [[$driver getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $middle)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    set tap [[[$best getInst] findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+      set up [net_driver $tap]
+      if {$up eq "NULL"} break
+      set next [[[$up getInst] findITerm A] getNet]
+      if {[llength [$next getBTerms]]} break
+      set tap $next
+    }
+
+    set column_net [odb::dbNet_create $block clknet_macro_column_$index]
+    $column_net setSigType CLOCK
+    place_clock_buffer $column_master clkbuf_macro_column_$index $tap $column_net \
+      [expr {$x + $outward * round(3.0 * $dbu)}] $middle
+    foreach iterm $members {
+      set macro [$iterm getInst]
+      set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
+      set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+      $net setSigType CLOCK
+      set pin [$iterm getBBox]
+      place_clock_buffer $macro_master $name $column_net $net [expr {$x + $outward * round(1.0 * $dbu)}] [$pin yMin]
+      $iterm connect $net
+    }
+    utl::report [format "Macro clock column %d: %d macros, fed from %s" $index [llength $members] [$tap getName]]
+    incr index
+  }
+}
+
+# The legalizer later finds the buffer a site near the given place.
+proc place_clock_buffer {master name input output x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Insertion delay at every corner of the session: register clock pins in groups, with the skew of each
+proc clock_latency_report {clock} {
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies $clock]} {
+    puts "$clock reaches no register"
+    return
+  }
+  set port_registers {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -from [all_inputs -no_clocks]] {
+    if {![$end is_path_delay] && [$end is_check] && [$end target_clk_path] ne "NULL"} {
+      dict set port_registers [file dirname [get_full_name [[$end target_clk_path] pin]]] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    dict set port_registers [file dirname [get_full_name $pin]] 1
+  }
+  set groups {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set name [sta::get_full_name $pin]
+    set instance [file dirname $name]
+    set kind [expr {[string match fakeram* [[[$pin instance] cell] name]] ? "macros" : "registers"}]
+    dict for {corner time} $corners {
+      dict lappend groups [list $corner $kind] [expr {$time * 1e12}]
+      if {[dict exists $port_registers $instance]} {
+        dict lappend groups [list $corner port_registers] [expr {$time * 1e12}]
+      }
+    }
+  }
+  puts [format "%-6s %-15s %6s %8s %8s %8s %8s" corner group pins min mean max spread]
+  foreach key [lsort [dict keys $groups]] {
+    set values [lsort -real [dict get $groups $key]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%-6s %-15s %6d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $values] [lindex $values 0] $mean \
+      [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+}
+
+# The tree builder moves a branch buffer that falls on a macro to the nearest free place, which can be
+# the far side of an SRAM column from its loads (70 um of extra wire and 80 ps on one half of the free
+# tree). Such a buffer is put back at the middle of its loads, for the legalizer to settle.
+proc recentre_clock_buffers {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set limit [expr {round($distance * $dbu)}]
+  set moved 0
+  foreach {net driver} [free_clock_leaf_nets] {
+    set up [net_driver [[[$driver getInst] findITerm A] getNet]]
+    while {$up ne "NULL" && [string match BUF* [[[$up getInst] getMaster] getName]]} {
+      set inst [$up getInst]
+      set loads {}
+      foreach iterm [[$up getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [[$iterm getInst] getLocation]
+        }
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+      lassign [$inst getLocation] old_x old_y
+      if {[$inst getPlacementStatus] ne "FIRM" && abs($x - $old_x) + abs($y - $old_y) > $limit} {
+        $inst setLocation $x $y
+        incr moved
+        utl::report [format "Clock buffer %s moved %.1f um to the middle of its loads" [$inst getName] \
+          [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]]
+      }
+      set input [[$inst findITerm A] getNet]
+      if {[llength [$input getBTerms]]} break
+      set up [net_driver $input]
+    }
+  }
+  return $moved
+}

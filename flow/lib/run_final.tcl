@@ -1,0 +1,26 @@
+# Stage 6: filler cells, the final database, DEF and netlist, then extraction
+source [file dirname [info script]]/setup.tcl
+
+load_stage $build_dir/5_eco.odb
+
+# Every row is filled, so that each n-well reaches a tap.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_stage 6_final
+write_def $build_dir/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/6_final.v
+
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef

@@ -1,0 +1,4 @@
+# sdiv_engine routing settings
+# Signals stop at M7, since M8 and M9 carry the supply alone. The tree keeps to M4 and above.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25

@@ -1,0 +1,39 @@
+Runs
+====
+
+One row for every run that reached a stage and decided something. Slacks are
+at SS (setup) and SS or FF (hold, whichever is worse) in ps, from the flow's own
+reports unless the row names sign-off. Area is the core of the level in um2.
+The record of each run is the ``.rst`` file of its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 12 9 10 12 8 11
+
+   * - run
+     - level
+     - commit
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC / area
+   * - placement-1
+     - sdiv_bank
+     - 638bfda
+     - placement (global-route parasitics)
+     - +112.6
+     - 0
+     - -13.6 (before the tree)
+     - 0
+     - n/a / 15,137
+   * - placement-1
+     - sdiv_engine
+     - 638bfda
+     - placement (global-route parasitics)
+     - +59.8
+     - 0
+     - -1.9 (before the tree)
+     - 0
+     - n/a / 83,228
