@@ -297,6 +297,8 @@ module sdiv_engine_tb;
   int rx_lag = 32;
   int rx_period = 0;
   int rx_gap_percent = 0;
+  bit rx_end_gaps = 1'b0;
+  int ing_hold_left = 0;
   int junk_symbols = 0;
   int last_error_mode = 0;
   int stretch_first_frame = -1;
@@ -314,6 +316,13 @@ module sdiv_engine_tb;
       2: return 1'b0;
       default: return beat == SYMBOL_BEATS - 1;
     endcase
+  endfunction
+
+  // The beat count that marks the last beat is compared differently after
+  // an idle cycle, so gaps are placed right before the last two beats and
+  // before the first beat of channel 1.
+  function automatic bit ing_gap_before(input int beat);
+    return beat == SYMBOL_BEATS - 1 || (beat == SYMBOL_BEATS - 2 && chance(50)) || beat == CHANNEL_BEATS;
   endfunction
 
   // The larger loops carry unroll_disable, because unrolled they would
@@ -426,6 +435,9 @@ module sdiv_engine_tb;
           ingress_complete();
         end else begin
           ing_beat++;
+          if (rx_end_gaps && !ing_discard && ing_gap_before(ing_beat)) begin
+            ing_hold_left = random_range(1, 4);
+          end
         end
       end else if (!clk_quiet) begin
         if (ing_discard && rst_rise_edge >= 0 && cycle > rst_rise_edge + 2) begin
@@ -456,6 +468,9 @@ module sdiv_engine_tb;
       present = 1'b0;
     end else if (ing_valid && !accepted) begin
       present = 1'b1;
+    end else if (ing_hold_left > 0) begin
+      ing_hold_left--;
+      present = 1'b0;
     end else begin
       present = ing_beat == 0 || !chance(rx_gap_percent);
     end
@@ -900,6 +915,7 @@ module sdiv_engine_tb;
     int          other_wait;
     int          reset_delay;
     bit          reset_clk;
+    bit          reset_ahb;
   } ahb_cmd_t;
 
   typedef struct {
@@ -938,6 +954,7 @@ module sdiv_engine_tb;
   int hreset_left = 6;
   int hreset_countdown = 0;
   bit hreset_with_clk = 1'b0;
+  bit hreset_with_ahb = 1'b1;
   logic hready_ours = 1'b0;
   logic hready_other = 1'b1;
   longint ahb_transfers = 0;
@@ -958,6 +975,7 @@ module sdiv_engine_tb;
     cmd.other_wait = 0;
     cmd.reset_delay = -1;
     cmd.reset_clk = 1'b0;
+    cmd.reset_ahb = 1'b1;
     return cmd;
   endfunction
 
@@ -977,8 +995,11 @@ module sdiv_engine_tb;
   endfunction
 
   function automatic void ahb_start_resets();
-    hresetn <= 1'b0;
-    hreset_left = 4;
+    if (hreset_with_ahb) begin
+      hresetn <= 1'b0;
+      hreset_left = 4;
+    end
+    hreset_with_ahb = 1'b1;
     if (hreset_with_clk) begin
       hreset_with_clk = 1'b0;
       -> clk_reset_fire;
@@ -1007,9 +1028,11 @@ module sdiv_engine_tb;
       ahb_hprot <= 4'(random32());
       if (ahb_aph.reset_delay == 0) begin
         hreset_with_clk = ahb_aph.reset_clk;
+        hreset_with_ahb = ahb_aph.reset_ahb;
         ahb_start_resets();
       end else if (ahb_aph.reset_delay > 0) begin
         hreset_with_clk = ahb_aph.reset_clk;
+        hreset_with_ahb = ahb_aph.reset_ahb;
         hreset_countdown = ahb_aph.reset_delay;
       end
     end else begin
@@ -1893,6 +1916,21 @@ module sdiv_engine_tb;
     egr_hold = 1'b0;
     wait_all_idle("egress hold");
     group_end("egress held for three symbol periods");
+
+    group_begin("ingress gaps before the last beat");
+    rx_end_gaps = 1'b1;
+    kept = ing_symbols_kept;
+    start_frame(fresh_seed(), 2, random32() | 32'h0000_0100, id);
+    wait_tx_at(id, 2, 300);
+    program_frame(fresh_seed(), 0, '1);
+    strobe_expect(STROBE_TAKEN, "frame behind the gaps");
+    wait_all_idle("ingress gaps");
+    rx_end_gaps = 1'b0;
+    if (ing_symbols_kept != kept + 4) begin
+      fail($sformatf("%0d symbols with gaps before the last beat taken, expected 4", ing_symbols_kept - kept));
+    end
+    status_expect_idle("after the ingress gaps");
+    group_end("ingress gaps before the last beat");
   endtask
 
   task automatic test_pair_mask();
@@ -1953,6 +1991,20 @@ module sdiv_engine_tb;
     end
     wait_all_idle("random masks");
     group_end("random masks");
+
+    // The pair select is a prefix OR in doubling steps, so every lowest
+    // position takes its own path through it.
+    group_begin("lowest enabled pair at every position");
+    start_frame(fresh_seed(), 0, 32'h0000_0001 | (random32() & random32()), id);
+    for (int n = 1; n < PAIRS; n++) begin
+      logic [31:0] above = random32() & random32() & ~((32'h2 << n) - 32'h1);
+      wait_tx_at(id, 0, 200);
+      program_frame(fresh_seed(), 0, (32'h1 << n) | above);
+      strobe_expect(STROBE_TAKEN, "lowest pair");
+      id = strobe_frame;
+    end
+    wait_all_idle("lowest pairs");
+    group_end("lowest enabled pair at every position");
   endtask
 
   task automatic test_frames();
@@ -2045,6 +2097,21 @@ module sdiv_engine_tb;
     end
     wait_all_idle("committed frame");
     group_end("COMMIT between strobes");
+
+    group_begin("COMMIT while a set waits for the boundary");
+    start_frame(fresh_seed(), 3, random32(), fd);
+    wait_tx_at(fd, 1, 100);
+    program_frame(fresh_seed(), 1, random32());
+    strobe_expect(STROBE_TAKEN, "set that waits");
+    fa = strobe_frame;
+    program_frame(fresh_seed(), 4, random32());
+    status_expect(status_value(1'b1, 1'b0, 1'b1, 1'b1, 0, 1'b1), "with a strobe waiting after a COMMIT");
+    wait_tx_frame(fa);
+    wait_all_idle("frame of the waiting set");
+    if (frame_sent[fd] != 2 || frame_sent[fa] != 2) begin
+      fail($sformatf("frames around a COMMIT sent %0d and %0d symbols", frame_sent[fd], frame_sent[fa]));
+    end
+    group_end("COMMIT while a set waits for the boundary");
 
     group_begin("strobes with ENABLE 0");
     start_frame(fresh_seed(), 3, random32(), fd);
@@ -2257,6 +2324,31 @@ module sdiv_engine_tb;
     read_model(table_address(2, 1, 3), "table entry after refused writes");
     group_end("table access while enabled or busy");
 
+    group_begin("table access with only the receive side busy");
+    entry = table_address(3, 1, 17);
+    set_enable(1'b1);
+    rx_hold = 1'b1;
+    start_frame(fresh_seed(), 0, '1, id);
+    begin
+      longint start = cycle;
+      while (tx_active || tx_count != 0 || tx_valid) begin
+        @(negedge clk);
+        if (cycle - start > 5000) begin
+          fatal("transmit frame did not end");
+        end
+      end
+    end
+    wait_clk(40);
+    set_enable(1'b0);
+    status_expect(status_value(1'b0, 1'b0, 1'b0, 1'b1, 0, 1'b0), "with the receive side waiting for its symbol");
+    error_expect(entry, 1'b1, HSIZE_WORD, "table write while the receive side waits");
+    error_expect(entry, 1'b0, HSIZE_WORD, "table read while the receive side waits");
+    rx_hold = 1'b0;
+    wait_all_idle("held receive symbol");
+    status_expect_idle("after the held symbol");
+    read_model(entry, "table entry after refused writes");
+    group_end("table access with only the receive side busy");
+
     group_begin("STATUS sticky bits");
     set_enable(1'b1);
     last_error_mode = 1;
@@ -2362,6 +2454,35 @@ module sdiv_engine_tb;
     wait_all_idle("discarded symbol");
     group_end("rst_n during egress, access during the reset");
 
+    // The refused COMMIT is the last bridge access for a while after the
+    // reset, so a committed register that followed its payload would show
+    // in the next frame.
+    group_begin("COMMIT refused in reset");
+    reg_write(ADDR_SEED, 32'(fresh_seed()));
+    reg_write(ADDR_FRAME_LEN, 32'h3);
+    reg_write(ADDR_PAIR_MASK, 32'h0000_00F0);
+    fork
+      pulse_rst_n(24);
+    join_none
+    wait_clk(10);
+    error_expect(ADDR_COMMIT, 1'b1, HSIZE_WORD, "COMMIT in reset");
+    wait_bridge_ready();
+    wait_clk(40);
+    set_enable(1'b1);
+    strobe_expect(STROBE_TAKEN, "set after a refused COMMIT");
+    id = strobe_frame;
+    if (frames[id].seed != SEED_RESET || frames[id].len != FRAME_LEN_RESET || frames[id].mask != PAIR_MASK_RESET) begin
+      fail("bench: committed set not back at reset values");
+    end
+    wait_all_idle("frame after a refused COMMIT");
+    status_expect(status_value(1'b1, 1'b1, 1'b0, 1'b0, 0, 1'b0), "after the frame");
+    group_end("COMMIT refused in reset");
+
+    group_begin("rst_n in each cycle of a table access");
+    set_enable(1'b0);
+    table_rst_loop();
+    group_end("rst_n in each cycle of a table access");
+
     group_begin("rst_n during transmit");
     set_enable(1'b1);
     rx_hold = 1'b1;
@@ -2457,6 +2578,46 @@ module sdiv_engine_tb;
     end
     if (ctrl) begin
       set_enable(1'b0);
+    end
+  endtask
+
+  // rst_n alone in each cycle of a table access, with the engine idle
+  task automatic table_rst_loop();
+    int span;
+    int id;
+    logic [15:0] addr;
+    logic [31:0] value;
+    addr = table_address(2, 0, 64);
+    id = ahb_push(ahb_make(addr, 1'b1, model_read(addr)));
+    ahb_wait(id);
+    span = int'(ahb_rsp[id].done_edge - ahb_rsp[id].address_edge);
+    /* verilator unroll_disable */
+    for (int delay = 0; delay <= span + 1; delay++) begin
+      ahb_cmd_t cmd;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      bit write = delay % 3 != 2;
+      addr = table_address(random_range(0, 3), random_range(0, 1), random_range(0, 255));
+      old_value = model_read(addr);
+      new_value = table_value(addr);
+      cmd = ahb_make(addr, write, new_value);
+      cmd.reset_delay = delay;
+      cmd.reset_clk = 1'b1;
+      cmd.reset_ahb = 1'b0;
+      id = ahb_push(cmd);
+      ahb_wait(id);
+      wait_bridge_ready();
+      status_expect_idle("after rst_n cut a table access");
+      reg_read(addr, value);
+      if (value != old_value && (!write || value != new_value)) begin
+        fail($sformatf("table %s of %h cut in cycle %0d left %h (old %h)", write ? "write" : "read", addr, delay,
+                       value, old_value));
+      end
+      if (write && !ahb_rsp[id].error && value != new_value) begin
+        fail($sformatf("table write of %h answered OKAY but did not take effect", addr));
+      end
+      model_write(addr, value);
+      read_model(addr ^ 16'h4, "neighbour of a table access cut by rst_n");
     end
   endtask
 
