@@ -164,3 +164,50 @@ proc check_constrained {mode} {
   }
   utl::report "Constraint check: $mode is clean"
 }
+
+# Each chain runs from its scan input, through buffers and the SI and QN of its flops, to its scan output.
+proc check_scan_chains {chains} {
+  set block [ord::get_db_block]
+  set total 0
+  foreach chain $chains {
+    lassign $chain scan_in scan_out
+    set net [[$block findBTerm $scan_in] getNet]
+    set flops 0
+    set seen {}
+    while 1 {
+      if {[dict exists $seen [$net getName]]} {
+        utl::error FLW 20 "chain from $scan_in loops at net [$net getName]"
+      }
+      dict set seen [$net getName] 1
+      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $scan_out] >= 0} break
+      set next NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+          set next [[$inst findITerm QN] getNet]
+          incr flops
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+          set next [[$inst findITerm Y] getNet]
+        }
+        if {$next ne "NULL"} break
+      }
+      if {$next eq "NULL"} {
+        utl::error FLW 21 "chain from $scan_in ends at net [$net getName] after $flops flops, short of $scan_out"
+      }
+      set net $next
+    }
+    utl::report "Scan check: $scan_in to $scan_out passes $flops flops"
+    incr total $flops
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  if {$total != $scan_flops} {
+    utl::error FLW 22 "the chains pass $total of the $scan_flops scan flops"
+  }
+}

@@ -1,10 +1,14 @@
 # Stage 6: filler cells, the final database, DEF and netlist, then extraction
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/checks.tcl
 
 load_stage $build_dir/5_eco.odb
+source $flow_dir/$block_name/place.tcl
+check_scan_chains $scan_chains
 
-# Every row is filled, so that each n-well reaches a tap.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every row is filled, so that each n-well reaches a tap. The filler placer matches the threshold
+# implant of each gap, so both flavours are offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 
 # The database and the DEF are written before extraction, which drops the router's patches.

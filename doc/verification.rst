@@ -1,0 +1,131 @@
+Verification
+============
+
+The engine is verified by one self-checking testbench at the top
+(``tb/sdiv_engine_tb.sv``), written from ``doc/interface.rst`` by an engineer
+who did not write the RTL, with a bit-exact reference model in
+``tb/sdiv_model_pkg.sv``. The bank is tested where it stands, as the four
+instances ``dut.u_bank0`` to ``dut.u_bank3``. Sign-off runs the bench on the
+RTL, on the synthesized netlist and on the final netlist, measures coverage and
+draws mutants.
+
+Runs
+----
+
+Every run checks every egress and transmit beat against the model, the
+valid/ready rules on the egress and transmit links, the AHB response shapes
+and the ``ing_ready`` rules. A watchdog ends a run that hangs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it adds
+   * - ``workload``
+     - read latency of each bank (a one-symbol frame with one antenna's pairs
+       enabled), then frames of 3, 1, 3 and 1 symbols at the 1,280-cycle period
+       with all pairs enabled; prints the throughput and latency figures
+   * - ``offsets``
+     - every offset class with symbols back to back, both reciprocal start
+       parities in every bank, seed 0
+   * - ``backpressure``
+     - random ready on egress and transmit, a sink that waits for valid,
+       ``egr_ready`` low over three symbols, ingress gaps before a last beat
+   * - ``pair_mask``
+     - mask 0, mask changes while a page drains, every position of the lowest
+       enabled pair, random masks
+   * - ``frames``
+     - strobes in each phase of a symbol and while receive lags, two strobes
+       before a boundary, a full queue, COMMIT between strobes and while a set
+       waits, strobes while disabled
+   * - ``ahb``
+     - registers, W1C, tables with read-modify-write and read-back, every
+       ERROR case, bursts, ``hready`` from another slave
+   * - ``reset_clk``
+     - ``rst_n`` at its minimum length in mid-symbol, during egress, transmit,
+       bridge and table accesses; the first beat and access after it
+   * - ``reset_ahb``
+     - ``hresetn`` in traffic and at every ``hclk`` offset of a bridge access;
+       the first transfer after it
+   * - ``reset_both``
+     - both resets together from a random state and in each cycle of a
+       crossing
+   * - ``gap``
+     - a frame applied after an idle gap with odd reciprocal starts, and
+       strobes around the last beat of the previous frame
+   * - ``last_error``
+     - wrong ``ing_last``, discarded beats, long frames cut by strobes
+   * - ``soak``
+     - sixteen random frames with random ready, lags and masks
+
+All twelve runs take about 7 s together. The figures of the workload run are
+8.000 bins per cycle and a read latency of 7 cycles for each of the four banks.
+
+Coverage and mutants
+--------------------
+
+Coverage over all runs is 100% of the RTL's lines (735) and branches (259),
+with no exclusion. The mutants that sign-off draws at the top (default draw)
+are caught 28 of 30 and 17 of 20 in control logic. Three more draws were run
+once (``--seed 1`` to ``3``) and gave 28, 27 and 30 of 30. The survivors of
+the default draw at the top, and the reason that no test was added for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 19
+     - lost reset of the station valid of bank 2's transmit read request
+     - the one extra SRAM read that it lets through is never tagged, so its
+       data never reaches ``tx_data``
+   * - 20
+     - bank 2's read data gate not forced on in reset
+     - the output register keeps stale data instead of unknown data, which
+       reaches ``egr_data`` only while ``egr_valid`` is low
+   * - 94
+     - the table access in flight is not marked busy
+     - the same access repeats with the same payload before the acknowledge,
+       so a read returns the same entry and a write writes it again
+   * - 102
+     - the ``clk`` side accepts a request without first seeing it low after
+       reset
+     - a stale request survives only an ``rst_n`` of 8 cycles or less,
+       against the specified minimum of 16
+   * - 105
+     - a transmit read is never left pending at a symbol change
+     - the next symbol is taken with at most 16 beats left, when every read
+       of the current symbol has been issued
+
+These rest on reading the RTL and on scratch runs in which the port traces,
+qualified by valid, were the same with and without the mutant. None is a
+proof.
+
+The bank's own draw (``signoff/sdiv_bank.toml``) leaves six survivors that
+have not yet been analysed in the same way: 7 (the symbol data gate not
+forced on in reset), 17, 111 and 112 (the table port's SRAM select), 105 (the
+bank's registered reset held inactive) and 114 (the symbol SRAM's write enable
+against a symbol read, which the engine never issues together). They are open
+until each has a test or a reason.
+
+Own checks
+----------
+
+The project's own scripts cover what sign-off does not measure, and each has a
+case in ``tests/cases`` on which it must fail:
+
+* ``scripts/check_floorplan.sh``: outline, starting utilization, macros,
+  keep-outs, pin sides, layers and order, routing layers and scan flops.
+* ``scripts/check_reset_x.sh``: a four-state simulation in Icarus, from X,
+  in which no control output is unknown after the resets of minimum length,
+  on the RTL or on netlists. Icarus cannot elaborate the part selects indexed
+  by loop variables in ``index_gen``, so the script simulates Yosys's
+  translation of that one file.
+* ``scripts/check_slvt.py``: the SLVT share of each level's netlist.
+
+Not yet written: the scan shift simulation through every chain (the chains
+are not stitched), flat timing across both levels, the clock-tree slew check
+at every corner, and the IR-drop split between the levels.
