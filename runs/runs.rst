@@ -37,3 +37,12 @@ The record of each run is the ``.rst`` file of its name.
      - -1.9 (before the tree)
      - 0
      - n/a / 83,228
+   * - route-1
+     - sdiv_bank
+     - 0b6dd91
+     - GDS, whole sign-off (OPEN on scan ports)
+     - +116.8
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 / 15,137
