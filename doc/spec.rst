@@ -266,6 +266,32 @@ cycle is kept for a relay station on the 300 um run from the north row if it
 does not close. The south banks have the same registers in the same order, so
 the latency is equal by construction.
 
+Port timing and buffering
+-------------------------
+
+Every top input is registered before it is used, with three exceptions that
+the handshakes need. ``egr_ready`` and ``tx_ready`` reach the output stages
+of their links through three or four gates, because a port register on a
+ready would let a beat repeat. ``ing_valid`` reaches the ready and symbol-end
+registers through two gates, so that ``ing_ready`` can fall in the cycle
+after a symbol's last beat. Ingress has no skid buffer: ``ing_ready`` is exact,
+so a buffer would never hold a beat.
+
+The egress FIFO holds 8 beats behind its output register, which gives the
+reader 9 credits. A credit comes back when a beat leaves the output register.
+With 7 cycles between the address register and the output, 9 credits let the
+reader issue a read every cycle with ``egr_ready`` high, and stop it without
+losing a beat when ``egr_ready`` is low. The transmit mapper keeps three words
+for each bank, because two left gaps at symbol boundaries. It takes the next
+symbol once 16 or fewer beats of the current one remain untransferred. It
+reads 129 words in a symbol whose first entry for that antenna is odd, because
+the first word is read again at the end for its other half.
+
+A page is freed when the address register takes its last read. That read
+reaches the SRAM three edges later, and the next write to the page comes at
+least 11 edges after its first beat, so the page is never written before it
+has been read.
+
 Frames and configuration
 ------------------------
 
