@@ -41,3 +41,4 @@ test-own: test-flow
 	tests/cases/reset_x/bad_reset.sh
 	scripts/check_slvt.py build/sdiv_bank/1_synth.v build/sdiv_engine/1_synth.v
 	tests/cases/slvt_over/run.sh
+	tests/cases/ir_split/run.sh

@@ -125,7 +125,11 @@ case in ``tests/cases`` on which it must fail:
   by loop variables in ``index_gen``, so the script simulates Yosys's
   translation of that one file.
 * ``scripts/check_slvt.py``: the SLVT share of each level's netlist.
+* ``scripts/check_ir_split.py``: the static drops of both levels' sign-off
+  runs against their shares (0.6% and 1.4%) and the 2% per rail. It waits
+  for the top's routed run, so today only its failing cases run in CI.
 
 Not yet written: the scan shift simulation through every chain (the chains
-are not stitched), flat timing across both levels, the clock-tree slew check
-at every corner, and the IR-drop split between the levels.
+are not stitched) and flat timing across both levels (the top is not routed).
+The SDC sets no clock-path transition limit, so no clock-tree slew check of
+the project's own is needed beyond sign-off's.
