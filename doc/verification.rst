@@ -104,12 +104,34 @@ These rest on reading the RTL and on scratch runs in which the port traces,
 qualified by valid, were the same with and without the mutant. None is a
 proof.
 
-The bank's own draw (``signoff/sdiv_bank.toml``) leaves six survivors that
-have not yet been analysed in the same way: 7 (the symbol data gate not
-forced on in reset), 17, 111 and 112 (the table port's SRAM select), 105 (the
-bank's registered reset held inactive) and 114 (the symbol SRAM's write enable
-against a symbol read, which the engine never issues together). They are open
-until each has a test or a reason.
+The bank's own draw (``signoff/sdiv_bank.toml``) catches 28 of 30 and 16 of
+20 and leaves six survivors. For these the reason below rests on reading the
+RTL alone, with no scratch run yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - mutant
+     - change
+     - why no port shows it (reading)
+   * - 7
+     - the symbol data gate not forced on in reset
+     - ``sym_data`` keeps stale data instead of unknown data, and the spine
+       takes it only in the cycle after a read
+   * - 17, 111, 112
+     - the symbol SRAM also enabled during a reciprocal table access
+     - an extra read of the symbol SRAM whose data no output uses, with the
+       write enable unchanged
+   * - 105
+     - the bank's registered reset held inactive
+     - the bank's pipelines drain after a reset instead of clearing; the
+       spine has reset, so no read result is taken, and every word of a page
+       is written again before the page is next read
+   * - 114
+     - the symbol SRAM's write enable no longer gives way to a symbol read
+     - a table write and a symbol read never meet, because tables are reached
+       only while the engine is idle
 
 Own checks
 ----------
