@@ -84,7 +84,7 @@ gplace: floorplan
 
 place: gplace
 	$(call stage,3_place,$(BUILD_DIR)/3_place.odb,$(BUILD_DIR)/3_1_place_gp.odb \
-	  $(COMMON) $(LIB)/run_place.tcl $(OWN)/place.tcl $(wildcard $(OWN)/budgets.tcl) $(SDC) $(BLOCK_VIEWS),\
+	  $(COMMON) $(LIB)/run_place.tcl $(LIB)/scan.tcl $(LIB)/checks.tcl $(OWN)/place.tcl $(wildcard $(OWN)/budgets.tcl) $(SDC) $(BLOCK_VIEWS),\
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_place.tcl)
 
 cts: place
@@ -110,7 +110,7 @@ eco: route
 
 # Final database, DEF, netlist and SPEF, then timing of each mode at SS, TT and FF
 final: eco
-	$(call stage,6_final,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/5_eco.odb $(COMMON) $(LIB)/run_final.tcl $(BLOCK_VIEWS),\
+	$(call stage,6_final,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/5_eco.odb $(COMMON) $(LIB)/run_final.tcl $(LIB)/checks.tcl $(OWN)/place.tcl $(BLOCK_VIEWS),\
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_final.tcl)
 	$(call stage,report_final,$(BUILD_DIR)/reports/final_shift.rpt,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
 	  $(COMMON) $(LIB)/report_final.tcl $(LIB)/clock.tcl $(SDC) $(BLOCK_VIEWS),\

@@ -21,7 +21,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# clk: ingress, egress, transmit, frame strobe, scan
+# clk: ingress, egress, transmit, frame strobe, scan chains 0 to 10
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 400 [get_ports {ing_valid ing_data[*] ing_last}]
@@ -38,13 +38,17 @@ set_output_delay {*}$outside -max 550 [get_ports {tx_valid tx_data[*] tx_last}]
 set_output_delay {*}$outside -min 0 [get_ports {tx_valid tx_data[*] tx_last}]
 set_input_delay {*}$outside -max 500 [get_ports frame_strobe]
 set_input_delay {*}$outside -min 0 [get_ports frame_strobe]
-set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 
-# hclk: AHB-Lite and its reset
+# hclk: AHB-Lite and its reset, and scan chain 11 through the AHB registers
 set outside [at_mean_arrival hclk]
+set_input_delay {*}$outside -max 400 [get_ports {scan_in[11]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[11]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[11]}]
 set_input_delay {*}$outside -max 1100 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
 set_input_delay {*}$outside -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
 set_output_delay {*}$outside -max 1100 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]

@@ -166,6 +166,33 @@ proc check_constrained {mode} {
 }
 
 # Each chain runs from its scan input, through buffers and the SI and QN of its flops, to its scan output.
+# Hold buffers on a flop's output may lead to logic as well, so a branch of buffers is followed only
+# if it reaches a scan input or the scan output.
+proc chain_step {net scan_out depth} {
+  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $scan_out] >= 0} {
+    return [list end $net]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop [[$inst findITerm QN] getNet]]
+    }
+  }
+  if {$depth > 12} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set found [chain_step [[$inst findITerm Y] getNet] $scan_out [expr {$depth + 1}]]
+      if {[llength $found]} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
 proc check_scan_chains {chains} {
   set block [ord::get_db_block]
   set total 0
@@ -173,30 +200,17 @@ proc check_scan_chains {chains} {
     lassign $chain scan_in scan_out
     set net [[$block findBTerm $scan_in] getNet]
     set flops 0
-    set seen {}
     while 1 {
-      if {[dict exists $seen [$net getName]]} {
-        utl::error FLW 20 "chain from $scan_in loops at net [$net getName]"
-      }
-      dict set seen [$net getName] 1
-      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $scan_out] >= 0} break
-      set next NULL
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} {
-          set next [[$inst findITerm QN] getNet]
-          incr flops
-        } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
-          set next [[$inst findITerm Y] getNet]
-        }
-        if {$next ne "NULL"} break
-      }
-      if {$next eq "NULL"} {
+      set step [chain_step $net $scan_out 0]
+      if {![llength $step]} {
         utl::error FLW 21 "chain from $scan_in ends at net [$net getName] after $flops flops, short of $scan_out"
       }
-      set net $next
+      lassign $step kind net
+      if {$kind eq "end"} break
+      incr flops
+      if {$flops > 100000} {
+        utl::error FLW 20 "chain from $scan_in loops"
+      }
     }
     utl::report "Scan check: $scan_in to $scan_out passes $flops flops"
     incr total $flops

@@ -156,13 +156,14 @@ proc clock_latency_report {clock} {
     dict set port_registers [file dirname [get_full_name $pin]] 1
   }
   set groups {}
+  set macros [::clock_arrival::macros]
   dict for {pin corners} [dict get $latencies $clock] {
     set name [sta::get_full_name $pin]
     set instance [file dirname $name]
-    set kind [expr {[string match fakeram* [[[$pin instance] cell] name]] ? "macros" : "registers"}]
+    set kind [expr {[[[$pin instance] cell] name] in $macros ? "macros" : "registers"}]
     dict for {corner time} $corners {
       dict lappend groups [list $corner $kind] [expr {$time * 1e12}]
-      if {[dict exists $port_registers $instance]} {
+      if {[dict exists $port_registers $instance] && $kind eq "registers"} {
         dict lappend groups [list $corner port_registers] [expr {$time * 1e12}]
       }
     }
@@ -209,4 +210,62 @@ proc recentre_clock_buffers {distance} {
     }
   }
   return $moved
+}
+
+# Clock ports are driven as weakly as any input, so each gets a strong buffer right at its pin, which
+# stays there (FIRM) while the tree is built below it.
+proc buffer_clock_pins {ports master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set buffers {}
+  foreach port $ports {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000) / double($dbu)}]
+    # insert_buffer appends a number to the names, so the buffer is found as the port's one load.
+    insert_buffer -buffer_cell $master -net $port -location [list $x $y] -buffer_name clkbuf_pin_$port \
+      -net_name clknet_pin_$port
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    if {[llength $loads] != 1} {
+      utl::error FLW 31 "$port drives [llength $loads] pins after its buffer went in"
+    }
+    lappend buffers [[lindex $loads 0] getInst]
+  }
+  detailed_placement
+  foreach buffer $buffers {
+    $buffer setPlacementStatus FIRM
+  }
+  return $buffers
+}
+
+# The placer leaves a clock gate beside the logic of its enable, up to 160 um from the middle of its
+# registers, and the tree builder then runs the whole gated branch from there. Each gate is moved to
+# the middle of its registers before the tree is built, for the legalizer to settle.
+proc recentre_clock_gates {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {!$count} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) > $distance * $dbu} {
+      $inst setLocation $x $y
+      utl::report [format "Clock gate %s moved %.1f um to the middle of its %d registers" [$inst getName] \
+        [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] $count]
+    }
+  }
+  detailed_placement
 }

@@ -9,6 +9,12 @@ source $flow_dir/$block_name/clock.tcl
 estimate_parasitics -placement
 
 # tree
+if {[info exists clock_pin_buffer]} {
+  buffer_clock_pins $clock_ports $clock_pin_buffer
+}
+if {[info exists gate_distance]} {
+  recentre_clock_gates $gate_distance
+}
 set detached {}
 if {[info exists macro_clock_masters]} {
   set detached [detach_macro_clocks $macro_clock_masters $macro_clock_pin]

@@ -84,10 +84,10 @@ proc scan_port_buffer {name input output bterm} {
   $buffer setPlacementStatus PLACED
 }
 
-# Each chain is {scan input, scan output, clock port}. The scan flops of a clock are ordered in a
-# serpentine over bands of the given height and shared out in turn among that clock's chains. A
-# synchronizer's first stage is followed by its second, so that it feeds no other flop and no chain
-# ends on it. SDFH has only QN, so every stage inverts.
+# Each chain is {scan input, scan output, clock port}. The scan flops of a clock are ordered by clock
+# net, each net's in a serpentine over bands of the given height, and shared out among that clock's
+# chains. A synchronizer's first stage is followed by its second, so that it feeds no other flop and
+# no chain ends on it. SDFH has only QN, so every stage inverts.
 proc stitch_scan_chains {chains band} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -102,7 +102,6 @@ proc stitch_scan_chains {chains band} {
     if {![dict exists $flops $clock]} {
       utl::error FLW 50 "no scan flop is clocked by $clock"
     }
-    set keyed {}
     set seconds {}
     foreach inst [dict get $flops $clock] {
       set name [$inst getName]
@@ -114,22 +113,41 @@ proc stitch_scan_chains {chains band} {
       }
     }
     set followers [lmap second [dict values $seconds] {$second getName}]
+
+    # Flops on one clock net share a branch of the tree, so a chain that keeps to it has little skew
+    # on its scan paths and needs few hold buffers. The nets are taken from south to north.
+    set groups {}
     foreach inst [dict get $flops $clock] {
       if {[$inst getName] in $followers} continue
-      lassign [$inst getLocation] x y
-      set row [expr {$y / $band_height}]
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
+    set ranked {}
+    dict for {net members} $groups {
+      set sum 0.0
+      foreach inst $members {
+        set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
+      }
+      lappend ranked [list [expr {$sum / [llength $members]}] $net]
+    }
+
     set units {}
     set total 0
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      set inst [lindex $entry 2]
-      set unit [list $inst]
-      if {[dict exists $seconds [$inst getName]]} {
-        lappend unit [dict get $seconds [$inst getName]]
+    foreach entry [lsort -real -index 0 $ranked] {
+      set keyed {}
+      foreach inst [dict get $groups [lindex $entry 1]] {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band_height}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
       }
-      lappend units $unit
-      incr total [llength $unit]
+      foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        set inst [lindex $item 2]
+        set unit [list $inst]
+        if {[dict exists $seconds [$inst getName]]} {
+          lappend unit [dict get $seconds [$inst getName]]
+        }
+        lappend units $unit
+        incr total [llength $unit]
+      }
     }
 
     set own {}

@@ -8,3 +8,8 @@ set recentre_distance 20
 
 set hold_margin 10
 set shift_hold_margin 5
+
+# The clock pins are driven as weakly as any input, 200 um from the middle of the spine.
+set clock_ports {clk hclk}
+set clock_pin_buffer BUFx16f_ASAP7_75t_L
+set gate_distance 20
