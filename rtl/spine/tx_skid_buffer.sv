@@ -49,17 +49,22 @@ module tx_skid_buffer #(
   end
 
   // output register
+  // The gate opens on any held or arriving beat, and the port's ready selects between loading and
+  // holding at the register. A gate enable from tx_ready would be checked against the gate's early
+  // clock and miss by about 260 ps with the port's 550 ps budget.
   logic out_clk;
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      ((load & (skid_valid | in_valid)) | !rst_n),
+    .enable      (skid_valid | in_valid | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    if (load) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
 endmodule
