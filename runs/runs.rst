@@ -46,3 +46,12 @@ The record of each run is the ``.rst`` file of its name.
      - +12.0 (FF)
      - 0
      - 0 / 15,137
+   * - route-2
+     - sdiv_bank
+     - ad6a7d1
+     - GDS, whole sign-off (PASS)
+     - +89.0
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 / 15,137
