@@ -55,29 +55,17 @@ module sdiv_engine (
   logic north_rst_n;
   logic south_rst_n;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  station #(
-    .WIDTH (1)
-  ) u_station_north_reset (
-    .clk       (clk),
-    .rst_n     (clk_rst_n),
-    .valid_in  (1'b0),
-    .data_in   (clk_rst_n),
-    .valid_out (),
-    .data_out  (north_rst_n)
+  reset_station u_station_north_reset (
+    .clk         (clk),
+    .reset_in_n  (clk_rst_n),
+    .reset_out_n (north_rst_n)
   );
 
-  station #(
-    .WIDTH (1)
-  ) u_station_south_reset (
-    .clk       (clk),
-    .rst_n     (clk_rst_n),
-    .valid_in  (1'b0),
-    .data_in   (clk_rst_n),
-    .valid_out (),
-    .data_out  (south_rst_n)
+  reset_station u_station_south_reset (
+    .clk         (clk),
+    .reset_in_n  (clk_rst_n),
+    .reset_out_n (south_rst_n)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // control port
   logic        cfg_enable;
