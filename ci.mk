@@ -35,10 +35,15 @@ test-floorplan: test-flow
 	scripts/check_floorplan.sh sdiv_bank build/sdiv_bank
 	tests/cases/floorplan_bad/run.sh
 
-# four-state reset simulation and the SLVT share, each with the case that must fail
+# four-state reset simulation, SLVT share, IR split, scan shift on the placed bank and the flat timing
+# driver, each with the case that must fail
 test-own: test-flow
 	scripts/check_reset_x.sh
 	tests/cases/reset_x/bad_reset.sh
 	scripts/check_slvt.py build/sdiv_bank/1_synth.v build/sdiv_engine/1_synth.v
 	tests/cases/slvt_over/run.sh
 	tests/cases/ir_split/run.sh
+	scripts/check_scan_shift.sh sdiv_bank build/sdiv_bank/3_place.v
+	tests/cases/scan_shift_bad/run.sh build/sdiv_bank/3_place.v
+	tests/cases/flat_timing_bad/run.sh
+	scripts/verdict.py tests/cases/verdict_open/report.json; test $$? -eq 1

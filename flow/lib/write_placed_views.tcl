@@ -1,4 +1,5 @@
-# Abstract LEF and one corner's timing view of the placed bank, for the top's early check in CI alone
+# Abstract LEF and one corner's timing view of the placed bank, for the top's early check in CI alone,
+# and its stitched netlist for the scan shift check
 source [file dirname [info script]]/setup.tcl
 
 # These views come before the clock tree and the routing, so the top synthesizes and its constraints
@@ -16,4 +17,5 @@ file mkdir $build_dir/views
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $build_dir/views/${block_name}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$block_name.lef
+  write_verilog $build_dir/3_place.v
 }

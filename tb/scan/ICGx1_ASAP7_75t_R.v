@@ -1,0 +1,18 @@
+// Project model of the kit's integrated clock gate, for netlist simulation (the Liberty gives it no function)
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable_latched;
+
+  always @(*) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
