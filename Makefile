@@ -60,7 +60,7 @@ endef
 
 COMMON := $(LIB)/setup.tcl $(OWN)/setup.tcl
 
-.PHONY: synth floorplan gplace place cts grt route eco final gds views report check ci clean
+.PHONY: synth floorplan gplace place cts grt route eco final gds views report check ci signoff clean
 
 synth:
 	$(if $(strip $(RTL_FILES)),,$(error no RTL for $(BLOCK) under $(RTL_DIR)))
@@ -133,11 +133,14 @@ report: place
 	    > $(BUILD_DIR)/reports/place_congestion.rpt && \
 	  timeout 10m python3 $(LIB)/picture.py $(BUILD_DIR)/reports/3_place.boxes $(BUILD_DIR)/reports/3_place.png)
 
-# Abstract LEF and one timing view per corner from the routed database, each corner in a session of its own
+# Abstract LEF and one timing view per corner from the routed database, each corner in a session of its
+# own, and the signal pin order
 views: final
 	$(call stage,views,$(BUILD_DIR)/views/$(BLOCK)_FF.lib,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
 	  $(COMMON) $(LIB)/write_views.tcl $(SDC),\
 	  for corner in SS TT FF; do CORNERS=$$corner timeout 1h $(OPENROAD) $(LIB)/write_views.tcl || exit 1; done)
+	$(call stage,pin_order,$(BUILD_DIR)/views/$(BLOCK)_pins.csv,$(BUILD_DIR)/6_final.odb $(COMMON) $(LIB)/write_pin_order.tcl,\
+	  timeout 10m $(OPENROAD) $(LIB)/write_pin_order.tcl)
 
 # Constraint, macro and supply checks on the placed database, in every mode
 check:
@@ -152,6 +155,31 @@ check:
 # What CI runs on every change: the bank through global placement, then the checks
 ci:
 	$(MAKE) gplace check BLOCK=sdiv_bank BUILD_DIR=build/sdiv_bank
+
+# Every level from its RTL to GDS, the whole sign-off run of each and the project's own checks. Every
+# step runs even when one before it fails, and the verdict is the last line.
+SIGNOFF_STEPS := \
+  "bank layout|$(MAKE) gds views report BLOCK=sdiv_bank BUILD_DIR=build/sdiv_bank" \
+  "bank sign-off|signoff run signoff/sdiv_bank.toml -j $(THREADS) && scripts/verdict.py build/signoff/sdiv_bank/report.json" \
+  "top layout|$(MAKE) gds report BLOCK=sdiv_engine BUILD_DIR=build/sdiv_engine" \
+  "top sign-off|signoff run signoff/sdiv_engine.toml -j $(THREADS) && scripts/verdict.py build/signoff/sdiv_engine/report.json" \
+  "flat timing|scripts/flat_timing.sh build/sdiv_engine build/sdiv_bank build/flat_timing" \
+  "scan shift bank|scripts/check_scan_shift.sh sdiv_bank build/sdiv_bank/6_final.v" \
+  "scan shift top|scripts/check_scan_shift.sh sdiv_engine build/sdiv_engine/6_final.v build/sdiv_bank/6_final.v" \
+  "reset X|scripts/check_reset_x.sh --netlist build/sdiv_engine/6_final.v --netlist build/sdiv_bank/6_final.v" \
+  "SLVT share|scripts/check_slvt.py build/sdiv_bank/6_final.v build/sdiv_engine/6_final.v" \
+  "IR split|scripts/check_ir_split.py build/signoff/sdiv_bank/report.json build/signoff/sdiv_engine/report.json" \
+  "floorplan|scripts/check_floorplan.sh"
+
+signoff:
+	@mkdir -p build/signoff; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%|*}; command=$${step#*|}; \
+	  echo "== $$name: $$command"; \
+	  if ! bash -c "$$command"; then failed="$$failed, $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: NOT SIGNED OFF, failed: $${failed#, }"; exit 1; fi; \
+	echo "make signoff: SIGNED OFF, SIGNOFF PASS at both levels and every own check passed"
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,4 +1,4 @@
-include = "signoff/sdiv_engine.limits.toml"
+include = ["signoff/sdiv_engine.limits.toml", "signoff/sdiv_engine.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -94,3 +94,29 @@ foreach {station prefix} {u_write_xbar/u_station_south wr_ u_table_bus/u_station
   }
   utl::report [format "Fence %s: %d cells, %.1f to %.1f um" $station $count [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
+
+# clk reset synchronizer
+# Its output gates ing_ready at the north edge and egr_valid and tx_valid at the south edge within the
+# cycle. Placed beside the clock pin at the north edge, it missed the transmit budget by 17 ps at global
+# route, over the 400 um to the south edge. Its two flops are fenced at the middle of the spine.
+set centre_x [expr {($spine_left + $spine_right) / 2}]
+set centre_y [expr {round(($south_y + $bank_height + $row_channel / 2) * $dbu)}]
+set half_width [expr {round(3.0 * $dbu)}]
+set half_height [expr {round(1.0 * $dbu)}]
+set region [odb::dbRegion_create $block u_reset_sync]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {$centre_x - $half_width}] [expr {$centre_y - $half_height}] \
+  [expr {$centre_x + $half_width}] [expr {$centre_y + $half_height}]
+set group [odb::dbGroup_create $region u_reset_sync]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string first u_reset_sync/ [$inst getName]] == 0 && [string match DFF* [[$inst getMaster] getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count != 2} {
+  utl::error FLW 60 "u_reset_sync holds $count flops, not 2"
+}
+utl::report [format "Fence u_reset_sync: %d flops at %.1f, %.1f um" $count [expr {$centre_x / double($dbu)}] \
+  [expr {$centre_y / double($dbu)}]]

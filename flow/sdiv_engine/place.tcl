@@ -9,3 +9,9 @@ set setup_margin 20
 set scan_chains {{scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] clk} {scan_in[10] scan_out[10] clk}
   {scan_in[11] scan_out[11] hclk}}
 set scan_band 5.0
+
+# Flow sessions leave scan_en free for the shift hold repair. Sign-off holds it constant in both modes
+# (0 in func, 1 in shift), so its paths to the 6,500 SE pins never switch in a timed mode, but timed
+# at 1 ns from its 400 ps input delay they took over setup repair (-322 ps at the tree). The flow
+# leaves setup from scan_en out; its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]
