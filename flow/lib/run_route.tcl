@@ -8,7 +8,8 @@ if {![grt::have_routes]} {
 }
 file mkdir $build_dir/reports
 
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1 {*}$iterations
 set violations [drt::detailed_route_num_drvs]
 utl::report "Detailed route: $violations violations"
 if {![design_is_routed]} {
