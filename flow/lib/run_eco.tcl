@@ -66,7 +66,8 @@ dict for {name pins} [net_prints] {
 utl::report "ECO: $changed nets changed"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
 if {$changed} {
-  detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
+  set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
+  detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1 {*}$iterations
 }
 if {![design_is_routed]} {
   utl::error FLW 42 "nets are left unrouted after the ECO"
