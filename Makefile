@@ -161,7 +161,7 @@ ci:
 SIGNOFF_STEPS := \
   "bank layout|$(MAKE) gds views report BLOCK=sdiv_bank BUILD_DIR=build/sdiv_bank" \
   "bank sign-off|signoff run signoff/sdiv_bank.toml -j $(THREADS) && scripts/verdict.py build/signoff/sdiv_bank/report.json" \
-  "top layout|$(MAKE) gds report BLOCK=sdiv_engine BUILD_DIR=build/sdiv_engine" \
+  "top layout|$(MAKE) gds views report BLOCK=sdiv_engine BUILD_DIR=build/sdiv_engine" \
   "top sign-off|signoff run signoff/sdiv_engine.toml -j $(THREADS) && scripts/verdict.py build/signoff/sdiv_engine/report.json" \
   "flat timing|scripts/flat_timing.sh build/sdiv_engine build/sdiv_bank build/flat_timing" \
   "scan shift bank|scripts/check_scan_shift.sh sdiv_bank build/sdiv_bank/6_final.v" \

@@ -437,6 +437,41 @@ at the top, because the drops of the two levels add. The SRAMs count 6 mW per
 256x64 and 3 mW per 128x64, so a bank draws 54 mW in its SRAMs alone, and the
 engine is near 3.5 W/mm2. The top grid is the harder half.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from the commit that records the first routed pass of both
+levels (``runs/route-3.rst``). Every later RTL change needs a reason from a
+report, a review or a failing test, and is made as an ECO on the frozen
+design. The last changes before the freeze came from the top's first routed
+pass: the transmit ready now selects at the output register of the transmit
+skid buffer instead of gating its clock (a gating check missed by 261 ps at
+global route), and the two reset relays of the bank rows became plain
+registers of their own (their station's valid flop only ever held a constant).
+
+The outline that the 56% starting utilization gave is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - level
+     - width
+     - height
+     - area
+   * - ``sdiv_engine`` (die)
+     - 206.604 um
+     - 402.840 um
+     - 83,228 um2
+   * - ``sdiv_bank`` (die)
+     - 78.300 um
+     - 197.100 um
+     - 15,433 um2
+   * - ``sdiv_bank`` (core)
+     - 77.220 um
+     - 196.020 um
+     - 15,137 um2
+
 Sign-off levels
 ---------------
 

@@ -148,10 +148,35 @@ case in ``tests/cases`` on which it must fail:
   translation of that one file.
 * ``scripts/check_slvt.py``: the SLVT share of each level's netlist.
 * ``scripts/check_ir_split.py``: the static drops of both levels' sign-off
-  runs against their shares (0.6% and 1.4%) and the 2% per rail. It waits
-  for the top's routed run, so today only its failing cases run in CI.
+  runs against their shares (0.6% and 1.4%) and the 2% per rail.
+* ``scripts/check_scan_shift.sh``: traces every scan chain of a netlist from
+  its scan output back to its scan input (at the top through the banks' own
+  chains), fails if a scan flop is on no chain, then shifts a pseudo-random
+  pattern 64 bits longer than the longest chain through all chains at once in
+  Icarus, with cell models written from the kit's Liberty, and checks every
+  scan output for the pattern, delayed by the chain's flop count and inverted
+  when that count is odd. Its failing cases break one flop of a bank chain in
+  four ways (scan input tied, a flop skipped, scan enable low, clock stuck)
+  and also give it a missing file and a time-out.
+* ``scripts/flat_timing.sh``: links the top's and the bank's final netlists,
+  reads the top's SPEF and the bank's SPEF once for each copy
+  (``read_spef -path u_bankN``), and times setup at SS and hold at SS and FF
+  in both modes, with the SRAM derate on the SRAMs inside the banks. It also
+  gives the clock arrival at every register of the engine and the largest
+  clock slew, which sign-off cannot measure across the levels. It fails on an
+  unannotated net, a register without a clock, or a negative slack. Its
+  failing cases give it a missing, an empty and a cut bank SPEF.
+* ``scripts/verdict.py``: passes only a sign-off report whose verdict is PASS
+  with every check run. ``make signoff`` uses it for each level.
 
-Not yet written: the scan shift simulation through every chain (the chains
-are not stitched) and flat timing across both levels (the top is not routed).
+OpenSTA 3.1.0 passes no rising edge through the kit's clock gates while their
+test enable is held at 1, so in the shift mode the registers behind a gate
+would go untimed. The flat timing script holds the scan enable at 1 on the
+scan flops alone in that mode and leaves the gates' test enables free. The
+flow's own shift reports (``report_final.tcl``) do not do this and count only
+the ungated registers of that mode, so only sign-off and the flat timing
+script give shift-mode figures.
+
 The SDC sets no clock-path transition limit, so no clock-tree slew check of
-the project's own is needed beyond sign-off's.
+the project's own is needed beyond sign-off's. The flat timing script reports
+the largest clock slew across both levels all the same.

@@ -55,3 +55,21 @@ The record of each run is the ``.rst`` file of its name.
      - +11.2 (FF)
      - 0
      - 0 / 15,137
+   * - route-3
+     - sdiv_engine
+     - 59ba893
+     - GDS, whole sign-off (OPEN, misses in signoff/pending)
+     - +9.4
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 68 router markers, 0 DRC / 82,782
+   * - route-3 flat
+     - both levels
+     - 59ba893
+     - flat timing of the routed netlists
+     - +21.3
+     - 0
+     - -0.4 (shift, FF)
+     - n/a
+     - n/a

@@ -29,6 +29,43 @@ sdc = ["constraints/sdiv_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/sdiv_engine.shift.sdc"]
 
+# clock domain crossings, all inside cdc_bridge
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_port.u_cdc_bridge.acknowledge", "u_control_port.u_cdc_bridge.clk_ready", "u_control_port.u_cdc_bridge.request"]
+reason = "four-phase request and acknowledge, and the clk side's ready flag, each through a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_n"]
+reason = "rst_n is asynchronous and enters through reset_sync, which synchronizes both edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_control_port.u_cdc_bridge.u_reset_sync_hresetn.stage1_n"]
+reason = "hresetn reaches the clk side of the crossing through its own reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_port.u_cdc_bridge.response_error", "u_control_port.u_cdc_bridge.response_rdata"]
+reason = "the clk side holds the response until request falls; the hclk side reads it only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_port.u_ahb_slave.bridge_address", "u_control_port.u_ahb_slave.bridge_table", "u_control_port.u_ahb_slave.bridge_write", "u_control_port.u_cdc_bridge.payload"]
+reason = "the request payload is registered before request rises and held until acknowledge falls; the clk side takes it on the synchronized request"
+
+# AHB-Lite inputs that a slave without bursts, protection or wait states needs not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every access is a single word and never waits, so the burst type, the protection bits and the sequential bit of HTRANS (NONSEQ against SEQ, IDLE against BUSY) change nothing"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

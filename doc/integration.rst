@@ -1,0 +1,155 @@
+Integration notes
+=================
+
+The engine is handed over as one hardened block, ``sdiv_engine``, built from
+this repository by ``make signoff``. It holds four copies of the bank
+partition ``sdiv_bank``, whose GDS is merged into the top's. This note gives
+what the SoC needs to place, feed, clock and time the block.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - file (under ``build/``)
+   * - layout
+     - ``sdiv_engine/6_final.gds`` (banks merged), ``sdiv_engine/6_final.def``
+   * - abstract
+     - ``sdiv_engine/views/sdiv_engine.lef``
+   * - timing views
+     - ``sdiv_engine/views/sdiv_engine_{SS,TT,FF}.lib``, one corner a session
+   * - netlist, parasitics
+     - ``sdiv_engine/6_final.v``, ``sdiv_engine/6_final.spef``
+   * - constraints
+     - ``constraints/sdiv_engine.func.sdc``, ``constraints/sdiv_engine.shift.sdc``
+   * - pin order
+     - ``sdiv_engine/views/sdiv_engine_pins.csv``
+   * - bank partition
+     - ``sdiv_bank/views/sdiv_bank.lef``, ``sdiv_bank_{SS,TT,FF}.lib``,
+       ``sdiv_bank/6_final.{gds,v,spef}``, ``sdiv_bank/views/sdiv_bank_pins.csv``
+
+The timing views are written from the routed database with its extracted
+parasitics, each corner in a session of its own and without a driving cell on
+the inputs, so the fast view keeps the fast clock-to-output delays.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - item
+     - value
+     - note
+   * - die of ``sdiv_engine``
+     - 206.604 x 402.840 um
+     - 83,228 um2, origin at the south-west corner
+   * - outline of ``sdiv_bank``
+     - 78.300 x 197.100 um
+     - core 77.22 x 196.02 um at 56% starting utilization
+   * - bank places
+     - west x = 0, east x = 128.304 um; south y = 1.212, north y = 204.480 um
+     - ``u_bank0`` R0, ``u_bank1`` MY, ``u_bank2`` MX, ``u_bank3`` R180
+   * - signal pins of the top
+     - north and south edges, on M5 and M7
+     - ingress, AHB-Lite, frame strobe, clocks, resets and scan at the north;
+       egress and transmit at the south
+   * - signal pins of a bank
+     - spine-facing edge, on M4 and M6
+     - one order for every copy
+
+The pin order files list every signal pin with its edge, its place along the
+edge, its layer and its centre. They are written from the routed databases.
+
+Supply
+------
+
+The block has one supply, VDD at 0.7 V nominal (0.63 V at SS), and ground VSS.
+The top grid has M1 and M2 rails, M5 to M7 straps over the spine, M7 straps
+across the banks that land on the banks' M6 supply pins, M8 straps every
+21.6 um and M9 pairs every 25 um. The supply pins are the M9 straps.
+
+The IR-drop figures assume the SoC's flip-chip bumps on a 50 um array, with
+one VDD and one VSS bump in every 50 um cell: VDD bumps at (12.5 + 50i,
+12.5 + 50j) um and VSS bumps at (37.5 + 50i, 37.5 + 50j) um from the die's
+south-west corner, 32 of each, each a pad of 16 um. The M9 pairs are centred
+on the bump columns (VSS at x = 11.3 + 25k, VDD at x = 13.7 + 25k), so every
+bump lands on a strap of its own net. A different bump plan changes the top's
+drop and must be checked again. The 2% per rail is shared as 0.6% inside a
+bank and 1.4% at the top.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 14 14 14
+
+   * - clock
+     - period (func, shift)
+     - registers
+     - insertion SS
+     - insertion TT
+     - insertion FF
+   * - ``clk``
+     - 1.0 ns, 10 ns
+     - 6,536 in the spine
+     - 509 ps
+     - 389 ps
+     - 320 ps
+   * - ``hclk``
+     - 2.5 ns, 10 ns
+     - 177 in the AHB slave and its side of the crossing
+     - 128 ps
+     - 97 ps
+     - 79 ps
+
+The insertion delays are the mean arrival at the spine's register clock pins,
+from the clock port, on the routed top with extracted parasitics (run
+route-3). The banks' registers are balanced to them through the banks' own
+trees. The two clocks are asynchronous and every crossing is inside the block.
+``rst_n`` is asynchronous and must be held low for at least 16 ``clk`` cycles,
+``hresetn`` is synchronous to ``hclk`` and must be held low for at least 4
+``hclk`` cycles (``doc/interface.rst``).
+
+Port budgets
+------------
+
+The SDC of each mode states the budgets as input and output delays that count
+from the mean clock arrival at the port registers, so the top's insertion
+delay above is not part of them. The SoC's paths to and from the block must
+fit in the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - interface
+     - budget outside
+     - note
+   * - ingress (``ing_*``)
+     - 400 ps
+     - receive FFTs adjacent
+   * - egress (``egr_*``)
+     - 450 ps
+     -
+   * - transmit (``tx_*``)
+     - 550 ps
+     - transmit IFFTs across the die
+   * - ``frame_strobe``
+     - 500 ps
+     -
+   * - AHB-Lite (``ahb_*``, ``hresetn``)
+     - 1.1 ns of ``hclk``
+     -
+   * - scan (``scan_*``)
+     - 4.0 ns in shift
+     - ``scan_en`` is held low in functional mode
+
+The bank partition has a budget of 200 ps on each side of every port (its own
+SDC), because every bank port is registered next to its pin and every spine
+path to a bank pin starts or ends at a station register.
