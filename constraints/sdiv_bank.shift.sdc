@@ -29,14 +29,22 @@ set_load 4 [all_outputs]
 # port budgets
 # The chains run through the spine between the banks, with up to a few hundred um of wire on either
 # side, so each side of a scan pin takes 40% of the 10 ns shift period. The other pins keep the
-# functional budgets.
+# functional budgets of constraints/sdiv_bank.func.sdc.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 200 [get_ports {rst_n scan_en wr_* rd_valid rd_page rd_addr[*] sym_valid sym_addr[*] tbl_valid tbl_write tbl_table tbl_index[*] tbl_wdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en wr_* rd_valid rd_page rd_addr[*] sym_valid sym_addr[*] tbl_valid tbl_write tbl_table tbl_index[*] tbl_wdata[*]}]
-set_output_delay {*}$outside -max 200 [get_ports {rd_data[*] sym_data[*] tbl_rdata[*] tbl_done}]
-set_output_delay {*}$outside -min 0 [get_ports {rd_data[*] sym_data[*] tbl_rdata[*] tbl_done}]
+proc bank_budget {outside direction ports max min} {
+  set_${direction}_delay {*}$outside -max $max [get_ports $ports]
+  set_${direction}_delay {*}$outside -min $min [get_ports $ports]
+}
+bank_budget $outside input {rst_n} 260 0
+bank_budget $outside input {scan_en} 200 0
+bank_budget $outside input {wr_*} 260 -10
+bank_budget $outside input {rd_valid rd_page rd_addr[*]} 260 0
+bank_budget $outside input {sym_valid sym_addr[*]} 200 0
+bank_budget $outside input {tbl_valid tbl_write tbl_table tbl_index[*] tbl_wdata[*]} 300 0
+bank_budget $outside input {scan_in[*]} 4000 -10
+bank_budget $outside output {rd_data[*]} 360 -50
+bank_budget $outside output {sym_data[*]} 200 -50
+bank_budget $outside output {tbl_rdata[*]} 300 -20
+bank_budget $outside output {tbl_done} 300 0
+bank_budget $outside output {scan_out[*]} 4000 0

@@ -280,8 +280,9 @@ proc recentre_clock_gates {distance} {
   detailed_placement
 }
 
-# Every net of the tree that reaches register clock pins, as net, driver, the driver's clock input and the
-# clock port above it. The path up to the port holds buffers, inverters and clock gates.
+# Every net of the tree that reaches register clock pins, as net, driver, the driver's clock input, the
+# clock port above it and the nearest clock gate above it (empty on the free tree). The path up to the
+# port holds buffers, inverters and clock gates.
 proc clock_leaf_nets {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -303,6 +304,7 @@ proc clock_leaf_nets {} {
     }
     if {!$registers} continue
     set port ""
+    set gate [expr {[string match ICG* [$master getName]] ? [[$driver getInst] getName] : ""}]
     set up $input
     for {set depth 0} {$depth < 30} {incr depth} {
       set up_net [$up getNet]
@@ -317,13 +319,16 @@ proc clock_leaf_nets {} {
       if {[regexp {^(BUF|INV|CKINV)} $up_master]} {
         set up [[$up_driver getInst] findITerm A]
       } elseif {[string match ICG* $up_master]} {
+        if {$gate eq ""} {
+          set gate [[$up_driver getInst] getName]
+        }
         set up [[$up_driver getInst] findITerm CLK]
       } else {
         break
       }
     }
     if {$port ne ""} {
-      lappend leaves [list $net $driver $input $port]
+      lappend leaves [list $net $driver $input $port $gate]
     }
   }
   return $leaves
@@ -331,20 +336,17 @@ proc clock_leaf_nets {} {
 
 # The tree builder's sink clusters can take in a register far from the cluster's buffer (one cluster of
 # 12 registers at the top ran 160 um, with 135 ps of slew at TT against 60). Every register further than
-# the radius from its leaf buffer moves to the nearest other leaf buffer of the free tree of the same
-# clock within the radius, and a register with none stays where it is.
+# the radius from its leaf buffer moves to the nearest other leaf buffer within the radius that hangs
+# on the same clock and below the same clock gate, and the registers left over get a copy of their
+# leaf buffer.
 proc regroup_far_leaf_sinks {radius} {
   set block [ord::get_db_block]
   set limit [expr {round($radius * [$block getDefUnits])}]
-  set free {}
-  foreach {net driver} [free_clock_leaf_nets] {
-    dict set free [$net getName] 1
-  }
   set leaves {}
   foreach leaf [clock_leaf_nets] {
-    lassign $leaf net driver input port
-    if {[dict exists $free [$net getName]]} {
-      lappend leaves [list $net $port {*}[[$driver getInst] getLocation]]
+    lassign $leaf net driver input port gate
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list $net [list $port $gate] {*}[[$driver getInst] getLocation]]
     }
   }
   set moved 0
@@ -420,7 +422,7 @@ proc delay_early_port_leaves {clock window master rounds} {
     set early 0
     set late 0
     foreach leaf [clock_leaf_nets] {
-      lassign $leaf net driver input port
+      lassign $leaf net driver input port gate
       set times {}
       foreach iterm [$net getITerms] {
         set name [string map {\\ {}} [[$iterm getInst] getName]]
@@ -450,4 +452,54 @@ proc delay_early_port_leaves {clock window master rounds} {
     estimate_parasitics -placement
   }
   return $inserted
+}
+
+# Clock gates stand beside their registers (recentre_clock_gates), up to 100 um from the logic of their
+# enables, so an enable can arrive slowly, and the gate's setup time grows with the slew at its enable
+# (89 ps at 196 ps on route-4). Repair leaves such a net alone while its path has slack, and the routed
+# round could not buffer it. Each enable slower than the limit gets a buffer beside its driver, which
+# stays only where the worst slack through the enable improves.
+proc slack_through {pin} {
+  set path [lindex [find_timing_paths -through $pin -path_delay max] 0]
+  return [expr {$path eq "" ? "" : [$path slack]}]
+}
+
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc buffer_slow_gate_enables {limit cell} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set kept 0
+  set undone 0
+  foreach pin [get_pins -hierarchical */ENA] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [net_driver_inst $net]
+    set before [slack_through $pin]
+    if {$driver eq "" || $before eq ""} continue
+    lassign [$driver getLocation] x y
+    insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name enable_buffer -net_name enable_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    estimate_parasitics -placement
+    if {[slack_through $pin] > $before} {
+      incr kept
+      continue
+    }
+    set new_net [$iterm getNet]
+    set buffer [net_driver_inst $new_net]
+    $iterm disconnect
+    $iterm connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+    estimate_parasitics -placement
+    incr undone
+  }
+  utl::report "Gate enables slower than $limit ps: $kept buffered beside their drivers, $undone left as they were"
 }

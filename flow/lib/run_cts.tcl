@@ -43,6 +43,11 @@ if {[info exists port_window]} {
   read_flow_constraints
   estimate_parasitics -placement
 }
+if {[info exists gate_enable_slew]} {
+  buffer_slow_gate_enables $gate_enable_slew $gate_enable_buffer
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 report_worst_slack -min
 

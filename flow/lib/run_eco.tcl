@@ -65,9 +65,81 @@ dict for {name pins} [net_prints] {
 }
 utl::report "ECO: $changed nets changed"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
+
+# The router can stop with DRT-1231 on a pin that has lost its last access point beside a new cell, on a
+# net that the round did not touch (route-5: a scan enable pin beside new buffers, three times, with
+# the neighbours' wires taken away and with new cells kept a site apart). The cell of that pin then
+# moves to a place with two free sites on either side, its nets and those of the cells it left lose
+# their wires, and the route runs again, at most three times. The router's message is read from the
+# stage log, where the logger writes it before it stops.
+proc pin_without_access {log_file} {
+  if {![file readable $log_file]} {
+    utl::error FLW 43 "the router stopped and its log $log_file cannot be read"
+  }
+  set channel [open $log_file]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} {
+    return ""
+  }
+  return [lindex $pins end]
+}
+
+proc move_apart {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 44 "no instance $inst_name to move"
+  }
+  set box [$inst getBBox]
+  set nets {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] || [$other_box xMin] > [$box xMax]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  global_route -start_incremental
+  set locked {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  dpl::set_padding_inst $inst 2 2
+  detailed_placement
+  dpl::set_padding_inst $inst 0 0
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  utl::report "ECO: $inst_name moved from [$box xMin] [$box yMin] to [$inst getLocation]"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  utl::report "ECO: [dict size $nets] nets of $inst_name and its former neighbours routed again"
+}
+
 if {$changed} {
   set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
-  detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1 {*}$iterations
+  set log_file $build_dir/logs/5_eco.log
+  for {set try 1} {1} {incr try} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1 {*}$iterations} message]} break
+    set pin [pin_without_access $log_file]
+    if {$pin eq "" || $try > 3} {
+      error $message
+    }
+    utl::warn FLW 45 "detailed route stopped on $pin without access point, try $try"
+    move_apart [file dirname $pin]
+  }
 }
 if {![design_is_routed]} {
   utl::error FLW 42 "nets are left unrouted after the ECO"

@@ -16,7 +16,8 @@ report_worst_slack -min
 
 # Repaired nets are routed again incrementally, so the guides stay whole.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+set slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 10}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
 detailed_placement

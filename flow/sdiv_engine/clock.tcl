@@ -21,3 +21,8 @@ set shift_hold_margin 5
 set clock_ports {clk hclk}
 set clock_pin_buffer BUFx16f_ASAP7_75t_L
 set gate_distance 20
+
+# On route-4, 19 of the 31 clock gate enables arrived at 85 to 160 ps of slew after global route, and
+# one gating check missed setup by 3.8 ps with 196 ps at its enable.
+set gate_enable_slew 100
+set gate_enable_buffer BUFx4_ASAP7_75t_L

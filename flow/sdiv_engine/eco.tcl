@@ -4,8 +4,10 @@
 read_flow_constraints
 source $flow_dir/$block_name/place.tcl
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# The reroute that follows moves slews and slacks by up to 14 ps (route-4 left 3 pins 2 to 10 ps over
+# the 320 ps limit and one path 3.8 ps short after a round at 10% and 10 ps), hence the wider margins.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_hold
 
 # tie nets under port names

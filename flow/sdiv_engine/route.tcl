@@ -3,3 +3,6 @@
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Repair after global route keeps slews 20% under the limit: on route-4, scan connections in the egress
+# FIFO that read under the limit there came out up to 330 ps routed, against 320.
+set route_slew_margin 20

@@ -50,11 +50,11 @@ grep -Eq "^Pins uncovered: 4$" "$work/missing_row/func_SS.rpt" || {
   status=1
 }
 
-# The table gives rd_addr 150 ps where the SDC has 200 ps.
-sed 's/^rd_addr\[\*\],input,200,/rd_addr[*],input,150,/' "$table" > "$work/sdc_mismatch.csv"
-expect_fail sdc_mismatch sdc_mismatch/constraints_func.rpt "^  rd_addr\[0\]: -max 200(\.0+)? in the SDC, 150 in the table$"
+# The table gives rd_addr 150 ps where the SDC has 260 ps.
+sed 's/^rd_addr\[\*\],input,260,/rd_addr[*],input,150,/' "$table" > "$work/sdc_mismatch.csv"
+expect_fail sdc_mismatch sdc_mismatch/constraints_func.rpt "^  rd_addr\[0\]: -max 260(\.0+)? in the SDC, 150 in the table$"
 
-# sym_valid meets 200 ps on every copy of the route-3 top, and none of them meets 100 ps.
+# sym_valid meets 200 ps on every copy of the routed top, and none of them meets 100 ps.
 sed 's/^sym_valid,input,200,/sym_valid,input,100,/' "$table" > "$work/unmet.csv"
 expect_fail unmet unmet/func_SS.pins.csv "^u_bank0,u_bank0/sym_valid,input,sym_valid,setup,[^,]*,[^,]*,[^,]*,100,-[0-9.]+,-[0-9.]+,negative,"
 
