@@ -152,9 +152,9 @@ fit in the rest of the period.
      - 4.0 ns in shift
      - ``scan_en`` is held low in functional mode
 
-The bank partition has a budget of 200 ps on each side of every port (its own
-SDC), because every bank port is registered next to its pin and every spine
-path to a bank pin starts or ends at a station register.
+The bank partition's budgets are set per port group in its own SDC and listed
+in the next section. Every bank port is registered next to its pin, and every
+spine path to a bank pin starts or ends at a station register or at a scan port.
 
 Partition budgets
 -----------------
@@ -187,6 +187,66 @@ between the spine's tree and the bank's tree is part of it.
        outputs, as the netlist connects them
    * - ``note``
      - what the pins carry
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - bank ports
+     - max (ps)
+     - min (ps)
+     - far end at the top
+   * - ``rst_n``
+     - 260
+     - 0
+     - reset station of the bank row
+   * - ``wr_*``
+     - 260
+     - -10
+     - write crossbar station of the bank row
+   * - ``rd_valid``, ``rd_page``, ``rd_addr``
+     - 260
+     - 0
+     - the bank's own read request station
+   * - ``sym_valid``, ``sym_addr``
+     - 200
+     - 0
+     - the bank's own symbol request station
+   * - ``tbl_*`` requests
+     - 300
+     - 0
+     - table bus station of the bank row
+   * - ``rd_data``
+     - 360
+     - -50
+     - data station of the bank row, after the west or east select
+   * - ``sym_data``
+     - 200
+     - -50
+     - the bank's own word station
+   * - ``tbl_rdata``
+     - 300
+     - -20
+     - response station of the bank row, after the west or east select
+   * - ``tbl_done``
+     - 300
+     - 0
+     - the same
+   * - ``scan_in``, ``scan_out``
+     - 650 (func), 4000 (shift)
+     - -10 (in), 0 (out)
+     - the top's scan ports, with no station
+   * - ``scan_en``
+     - 200
+     - 0
+     - the top's ``scan_en`` port; held constant in both modes
+
+The groups were drawn from the routed top of route-4: each max is the latest
+outside time of the group there plus about 30 ps, and each min the earliest
+less about 10 ps. A negative min on an output means that the top's capture
+station is clocked after the bank's registers, so the bank holds the output
+until that long after its mean clock arrival; on ``wr_*`` and ``scan_in`` it
+means that the data may reach the pin before the bank's mean clock.
 
 An input meets its budget when its data reaches the pin no later than the max
 budget and no earlier than the min budget after the mean clock arrival of its

@@ -21,7 +21,7 @@ proc path_summary {count} {
       set arrival [get_property $point arrival]
       if {$previous ne ""} {
         set step [expr {$arrival - [lindex $previous 1]}]
-        if {[get_property [lindex $previous 0] is_port] || [get_full_name [get_cells -of_objects [lindex $previous 0]]] ne [get_full_name [get_cells -of_objects $pin]]} {
+        if {[get_property [lindex $previous 0] is_port] || [get_property $pin is_port] || [get_full_name [get_cells -of_objects [lindex $previous 0]]] ne [get_full_name [get_cells -of_objects $pin]]} {
           set net_delay [expr {$net_delay + $step}]
         } else {
           set cell_delay [expr {$cell_delay + $step}]
