@@ -127,3 +127,12 @@ The record of each run is the ``.rst`` file of its name.
      - +9.8 (FF)
      - 0
      - 0 / 82,782
+   * - eco-1
+     - sdiv_engine
+     - 4300224
+     - route-4's routed top, repair round at 20% and 25 ps, routed clean (sign-off slack, clocks and electrical only)
+     - +0.5 (sign-off)
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - n/a / 82,782
