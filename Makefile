@@ -105,8 +105,8 @@ route: grt
 # Repair round on the routed database, with the edits in flow/BLOCK/eco.tcl
 eco: route
 	$(call stage,5_eco,$(BUILD_DIR)/5_eco.odb,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef \
-	  $(COMMON) $(LIB)/run_eco.tcl $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/eco.tcl $(SDC) $(BLOCK_VIEWS),\
-	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_eco.tcl)
+	  $(COMMON) $(LIB)/run_eco.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/eco.tcl $(SDC) $(BLOCK_VIEWS),\
+	  $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_eco.tcl)
 
 # Final database, DEF, netlist and SPEF, then timing of each mode at SS, TT and FF and the worst clock
 # slew at each corner

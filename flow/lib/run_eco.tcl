@@ -27,8 +27,36 @@ proc net_prints {} {
   return $prints
 }
 
-# Cells that the round leaves alone stay where they are: only new and resized cells move.
+# The router can stop with DRT-1231 on a pin that has lost its last access point beside a new cell, on a
+# net that the round did not touch (route-5 three times, and clean-2: scan enable pins of the egress
+# FIFO beside new buffers). A detailed route run again in the same session after that stop left 1,274
+# violations (clean-2), so the stage ends instead, with the cell named in $build_dir/eco_avoid.txt, and
+# flow/lib/eco_loop.sh runs it again. Each cell so named gets a placement blockage 1.5 um to its sides
+# and a row above and below it while the round places its cells, so that no new cell lands against it.
 set block [ord::get_db_block]
+set log_file $build_dir/logs/5_eco.log
+set log_offset [expr {[file exists $log_file] ? [file size $log_file] : 0}]
+set avoid_file $build_dir/eco_avoid.txt
+set avoid_blockages {}
+if {[file exists $avoid_file]} {
+  set channel [open $avoid_file]
+  set avoided [split [string trim [read $channel]] \n]
+  close $channel
+  set dbu [$block getDefUnits]
+  foreach name $avoided {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 44 "$avoid_file names no instance $name"
+    }
+    set box [$inst getBBox]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    lappend avoid_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - round(1.5 * $dbu)}] [expr {[$box yMin] - $row_height}] \
+      [expr {[$box xMax] + round(1.5 * $dbu)}] [expr {[$box yMax] + $row_height}]]
+    utl::report "ECO: new cells kept away from $name"
+  }
+}
+
+# Cells that the round leaves alone stay where they are: only new and resized cells move.
 set before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -52,6 +80,9 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+foreach blockage $avoid_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Changed nets lose their wires and are routed again, globally and then in detail.
 set changed 0
@@ -66,17 +97,14 @@ dict for {name pins} [net_prints] {
 utl::report "ECO: $changed nets changed"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
 
-# The router can stop with DRT-1231 on a pin that has lost its last access point beside a new cell, on a
-# net that the round did not touch (route-5: a scan enable pin beside new buffers, three times, with
-# the neighbours' wires taken away and with new cells kept a site apart). The cell of that pin then
-# moves to a place with two free sites on either side, its nets and those of the cells it left lose
-# their wires, and the route runs again, at most three times. The router's message is read from the
-# stage log, where the logger writes it before it stops.
-proc pin_without_access {log_file} {
+# The router's message is read from this session's part of the stage log, where the logger writes it
+# before it stops.
+proc pin_without_access {log_file offset} {
   if {![file readable $log_file]} {
     utl::error FLW 43 "the router stopped and its log $log_file cannot be read"
   }
   set channel [open $log_file]
+  seek $channel $offset
   set text [read $channel]
   close $channel
   set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
@@ -86,59 +114,24 @@ proc pin_without_access {log_file} {
   return [lindex $pins end]
 }
 
-proc move_apart {inst_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 44 "no instance $inst_name to move"
-  }
-  set box [$inst getBBox]
-  set nets {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] || [$other_box xMin] > [$box xMax]} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  global_route -start_incremental
-  set locked {}
-  foreach other [$block getInsts] {
-    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
-      $other setPlacementStatus LOCKED
-      lappend locked $other
-    }
-  }
-  dpl::set_padding_inst $inst 2 2
-  detailed_placement
-  dpl::set_padding_inst $inst 0 0
-  foreach other $locked {
-    $other setPlacementStatus PLACED
-  }
-  utl::report "ECO: $inst_name moved from [$box xMin] [$box yMin] to [$inst getLocation]"
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  utl::report "ECO: [dict size $nets] nets of $inst_name and its former neighbours routed again"
-}
-
 if {$changed} {
   set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
-  set log_file $build_dir/logs/5_eco.log
-  for {set try 1} {1} {incr try} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1 {*}$iterations} message]} break
-    set pin [pin_without_access $log_file]
-    if {$pin eq "" || $try > 3} {
-      error $message
+  if {[catch {detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1 {*}$iterations} message]} {
+    set pin [pin_without_access $log_file $log_offset]
+    if {$pin ne ""} {
+      set channel [open $avoid_file a]
+      puts $channel [file dirname $pin]
+      close $channel
+      utl::error FLW 45 "detailed route stopped on $pin without access point; its cell is added to $avoid_file"
     }
-    utl::warn FLW 45 "detailed route stopped on $pin without access point, try $try"
-    move_apart [file dirname $pin]
+    error $message
+  }
+  # The router ends after its last pass whether or not it is clean.
+  set channel [open $build_dir/reports/5_eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  if {$markers} {
+    utl::error FLW 46 "detailed route left $markers violations (reports/5_eco_drc.rpt)"
   }
 }
 if {![design_is_routed]} {
