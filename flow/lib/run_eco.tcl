@@ -79,10 +79,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-check_placement -verbose
+# The blockages cover cells that were there before, so they go before the placement check.
 foreach blockage $avoid_blockages {
   odb::dbBlockage_destroy $blockage
 }
+check_placement -verbose
 
 # Changed nets lose their wires and are routed again, globally and then in detail.
 set changed 0
