@@ -31,13 +31,16 @@ proc net_prints {} {
 # net that the round did not touch (route-5 three times, and clean-2: scan enable pins of the egress
 # FIFO beside new buffers). A detailed route run again in the same session after that stop left 1,274
 # violations (clean-2), so the stage ends instead, with the cell named in $build_dir/eco_avoid.txt, and
-# flow/lib/eco_loop.sh runs it again. Each cell so named gets a placement blockage 1.5 um to its sides
-# and a row above and below it while the round places its cells, so that no new cell lands against it.
+# flow/lib/eco_loop.sh runs it again. In clean-2 that cell was a flop that the round had resized and
+# moved by two sites. Each cell so named is kept as routed (dont touch) through the round, and gets a
+# placement blockage 1.5 um to its sides and a row above and below it while the round places its
+# cells, so that no new cell lands against it.
 set block [ord::get_db_block]
 set log_file $build_dir/logs/5_eco.log
 set log_offset [expr {[file exists $log_file] ? [file size $log_file] : 0}]
 set avoid_file $build_dir/eco_avoid.txt
 set avoid_blockages {}
+set avoid_insts {}
 if {[file exists $avoid_file]} {
   set channel [open $avoid_file]
   set avoided [split [string trim [read $channel]] \n]
@@ -52,7 +55,9 @@ if {[file exists $avoid_file]} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     lappend avoid_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - round(1.5 * $dbu)}] [expr {[$box yMin] - $row_height}] \
       [expr {[$box xMax] + round(1.5 * $dbu)}] [expr {[$box yMax] + $row_height}]]
-    utl::report "ECO: new cells kept away from $name"
+    $inst setDoNotTouch 1
+    lappend avoid_insts $inst
+    utl::report "ECO: $name kept as routed, and new cells kept away from it"
   }
 }
 
@@ -82,6 +87,9 @@ foreach inst [$block getInsts] {
 # The blockages cover cells that were there before, so they go before the placement check.
 foreach blockage $avoid_blockages {
   odb::dbBlockage_destroy $blockage
+}
+foreach inst $avoid_insts {
+  $inst setDoNotTouch 0
 }
 check_placement -verbose
 
