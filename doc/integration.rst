@@ -275,16 +275,11 @@ the SDC, a missing input, or a session that stops before its report is
 complete. ``tests/cases/bank_budgets_bad/run.sh`` shows it failing on four bad
 tables and on a bank without parasitics.
 
-On the route-3 top with the route-4 bank the budgets are not met
-(``runs/bank_budgets.txt``). At SS, 417 of the 2,016 timed pins miss their
-setup budget. The scan pins miss by up to 422 ps because they run straight
-between the bank and the top's own scan ports, whose functional budget is
-400 ps, and both SDCs time the scan paths in functional mode. Among the other
-pins, ``rd_data`` of ``u_bank1`` misses by 120 ps through the west or east
-select in front of the north data station, ``tbl_done`` by up to 107 ps and
-the write beats by up to 79 ps. At FF, 827 pins miss their hold budget by up
-to 55 ps, all of them outputs, because the stations that capture them are
-clocked later than the bank's registers (59 ps after the mean of ``u_bank2``
-at ``u_tx_mapper/u_station_south_word2``). Flat timing of the same pair meets
-setup at SS, since the bank's own paths from its pins take far less of the
-period than their budgets leave them.
+The uniform 200 ps budgets of the first bank SDC were not met on the route-4
+top: 607 pins missed at SS and 770 at FF, while flat timing met those paths.
+The budgets per group above were drawn from that top, and on it every pin
+meets them, with 17.0 ps left at SS (``sym_valid`` of ``u_bank3``) and 0.6 ps
+at FF (``rd_addr`` of ``u_bank1``), from ``runs/bank_budgets.txt``. The bank
+of clean-2 was built and signed off to them; the top built on that bank did
+not finish its routed repair round (``runs/clean-2.rst``), so the check has
+not yet been read on a top built on the new bank.

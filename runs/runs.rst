@@ -136,3 +136,12 @@ The record of each run is the ``.rst`` file of its name.
      - +7.4 (FF, sign-off)
      - 0
      - n/a / 82,782
+   * - clean-2
+     - both levels
+     - 8f2a4bf
+     - make signoff from a clean checkout: bank PASS (and PASS with --release); the top's routed repair round stopped on DRT-1231 in every try, no top sign-off
+     - bank +34.9 (sign-off); top +2.5 (routed, before the round)
+     - 0
+     - bank +10.7 (FF, sign-off); top -1.0 (routed, before the round)
+     - 0
+     - bank 0 / 15,137; top n/a / 82,782

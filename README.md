@@ -12,21 +12,27 @@ partition `sdiv_bank`, each with two division lanes and ten SRAMs.
 
 ![routed engine with its four banks](runs/route-4_sdiv_engine.png)
 
-The design is **not signed off**. In the last complete run (route-4, flow of
-commit b698f65) the bank gives SIGNOFF PASS. The top misses setup by 3.8 ps
-on one clock gating check, slew by up to 10 ps on 3 signal pins, and clock
-slew at TT by 4.6 ps on one clock pin; everything else at the top passes,
-including the static drop (0.57% against the top's 1.4%), the port-register
-skew (27 ps against 50) and routing and DRC (no marker). Flat timing across
-both levels misses the same 3.9 ps of setup and meets hold in both modes at
-SS and FF. The bank's uniform 200 ps port budgets are not met at the top
-(`scripts/check_bank_budgets.sh`). Each miss stands with its figure and cause
-in `signoff/pending` and in `runs/route-4.rst`. A clean `make signoff` of
-the same flow (`runs/clean-1.rst`) rebuilt route-4 to the last digit. The
-fixes for the three misses (gated clock leaves regrouped, wider repair
-margins) were tried in route-5, whose routed repair round stopped in the
-router on a pin without an access point (`runs/route-5.rst`), so the flow is
-back at route-4's.
+The design is **not signed off**, and release 1.0 is not made. The bank gives
+SIGNOFF PASS, also with `signoff run --release`, in the clean build clean-2
+(commit 8f2a4bf), now built to port budgets per port group that were drawn
+from the routed top (`constraints/sdiv_bank.budgets.csv`). The top of the
+same build did not finish: its routed repair round stops with DRT-1231 on a
+scan enable pin of the egress FIFO, and neither routing again in the same
+session, nor keeping new cells clear of that flop, nor keeping the flop as
+routed got past it (`runs/clean-2.rst`). So `make signoff` at the current
+commit stops in the top's repair round.
+
+The last top signed off whole is route-4 (flow of commit b698f65): it misses
+setup by 3.8 ps on one clock gating check, slew by up to 10 ps on 3 signal
+pins, and clock slew at TT by 4.6 ps on one clock pin, and passes everything
+else, including the static drop (0.57% against the top's 1.4%), the
+port-register skew (27 ps against 50) and routing and DRC. The wider routed
+repair round run on route-4's routed database (`runs/eco-1.rst`) routes clean
+and passes those three items at sign-off, setup by 0.5 ps. Flat timing of
+route-4 misses the same 3.9 ps of setup and meets hold in both modes at SS and
+FF. The bank's new budgets are met on every pin of the route-4 top
+(`runs/bank_budgets.txt`). Each open item stands with its figure and cause in
+`signoff/pending`.
 
 The RTL is frozen, and later RTL changes need a reason from a report, a
 review or a failing test. The die is 206.604 x 402.840 um (83,228 um2), and
@@ -37,19 +43,19 @@ starting utilization).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock | 1.0 GHz at SS, 0.63 V, 100 C | bank +50.9 ps worst setup slack at sign-off; top -3.8 ps at sign-off (banks by their timing views); flat -3.9 ps | route-4, b698f65 |
-| hold at SS and FF | no negative slack | bank +40.3 ps (SS), +14.4 ps (FF); top +21.0 ps (SS), +9.8 ps (FF); flat +11.0 ps (SS), +6.2 ps (func, FF), +2.6 ps (shift, FF) | route-4, b698f65 |
+| main clock | 1.0 GHz at SS, 0.63 V, 100 C | bank +34.9 ps worst setup slack at sign-off; top -3.8 ps at sign-off (banks by their timing views), +0.5 ps after the wider repair round; flat -3.9 ps | bank clean-2, 8f2a4bf; top and flat route-4, b698f65; eco-1, 4300224 |
+| hold at SS and FF | no negative slack | bank +34.9 ps (SS), +10.7 ps (FF); top +21.0 ps (SS), +9.8 ps (FF); flat +11.0 ps (SS), +6.2 ps (func, FF), +2.6 ps (shift, FF) | bank clean-2, 8f2a4bf; top and flat route-4, b698f65 |
 | sustained throughput | 8 bins per cycle | 8.000 | bench `workload`, b698f65 |
 | egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | bench `workload`, b698f65 |
-| bank size | about 22,000 cells as placed | 19,114 routed (planned size corrected to 17,000 before the trees) | route-4, b698f65 |
+| bank size | about 22,000 cells as placed | 19,781 routed (planned size corrected to 17,000 before the trees) | clean-2, 8f2a4bf |
 | spine size | about 16,000 cells as placed | 28,481 routed (planned size corrected to 23,000 before the trees) | route-4, b698f65 |
 | engine size | about 104,000 cells and 40 SRAMs | 104,937 cells and 40 SRAMs | route-4, b698f65 |
 | bank utilization | 56% starting | 55.98% | floorplan check, route-4 |
 | partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, route-4 |
-| port budgets | written for every partition port | table in `constraints/sdiv_bank.budgets.csv`; 607 pins miss at SS and 770 at FF on the routed top | `scripts/check_bank_budgets.sh`, route-4 |
+| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; met on every pin of the route-4 top, 17.0 ps left at SS and 0.6 ps at FF; not yet read on a top built on the clean-2 bank | `scripts/check_bank_budgets.sh`, route-4 top, 4300224 |
 | SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, route-4 |
 | routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | route-4 |
-| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57% (VDD), 0.56% (VSS), fed at 32 modelled bumps a rail; 0.89% for both levels (estimates: SRAM power from the specification's figures and their typical views) | route-4, b698f65 |
+| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32% (clean-2); top 0.57% (VDD), 0.56% (VSS), fed at 32 modelled bumps a rail; 0.89% for both levels (estimates: SRAM power from the specification's figures and their typical views) | route-4, b698f65 |
 | clock pin slew | 60 ps at TT | 64.6 ps on 1 of 6,713 pins; own measure at register clock pins 78.6 (SS), 64.6 (TT), 58.3 ps (FF), and 83.7, 77.1 and 74.6 ps at the banks' `clk` pins | route-4, `reports/clock_slew.rpt` |
 | port register skew | 50 ps from the mean at SS | 27.0 ps; north group 470 to 498 ps and south group 474 to 521 ps around a mean of 497 ps | route-4, b698f65 |
 | RTL coverage | 90% lines and branches | 100% and 100%, in CI | sign-off coverage, 5d93f9b |
@@ -82,7 +88,8 @@ checks on the routed netlists: the pin order of the bank copies, flat timing
 share, the IR-drop split and the floorplan check. It takes about three and a
 half hours on 8 threads and fails unless both levels give SIGNOFF PASS and
 every own check passes. Its last run from a clean checkout is recorded in
-`runs/clean-1.rst`.
+`runs/clean-2.rst`; at the current commit it stops in the top's routed repair
+round (see above).
 
 The flow runs by stage and level, for example `make place BLOCK=sdiv_bank`
 (stages `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`,
