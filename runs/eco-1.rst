@@ -49,3 +49,13 @@ All three items of route-4 pass here, but setup passes by half a picosecond
 on the clock gating check whose enable the round could not buffer. That is
 why the flow of commit 4300224 also buffers slow clock gate enables after the
 tree, where the estimate on route-4's tree gave this check 23 ps more.
+
+A whole sign-off run on the same result (``signoff run``, 23 minutes, with
+route-4's bank and its whole run) passed 25 checks. ``size``, ``equiv`` and
+``gatesim`` could not run at first, because the hand-made folder lacked the
+synthesized netlist; with route-4's ``1_synth.v`` copied in, all three passed
+(``--only size,equiv,gatesim``). ``record`` failed: the cell area of 4,415.2
+um2 is 2.06% over the 4,326.2 um2 in ``runs/signoff.csv`` (the bound is 2%),
+from the round's new buffers. So with its figures recorded, this top would be
+signed off; it was not recorded, because it was made by hand and its flow does
+not rebuild it from the current commit (``runs/clean-2.rst``).

@@ -41,6 +41,7 @@ set log_offset [expr {[file exists $log_file] ? [file size $log_file] : 0}]
 set avoid_file $build_dir/eco_avoid.txt
 set avoid_blockages {}
 set avoid_insts {}
+set avoided {}
 if {[file exists $avoid_file]} {
   set channel [open $avoid_file]
   set avoided [split [string trim [read $channel]] \n]
@@ -121,6 +122,19 @@ proc pin_without_access {log_file offset} {
     return ""
   }
   return [lindex $pins end]
+}
+
+# Neither remedy above got the router past the pin in clean-2, while routing every net again on the
+# kept guides did, so every try after a stop on a pin without access point also does that.
+if {[llength $avoided]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  utl::report "ECO: all $rerouted routed nets are routed again"
 }
 
 if {$changed} {

@@ -28,7 +28,9 @@ pins, and clock slew at TT by 4.6 ps on one clock pin, and passes everything
 else, including the static drop (0.57% against the top's 1.4%), the
 port-register skew (27 ps against 50) and routing and DRC. The wider routed
 repair round run on route-4's routed database (`runs/eco-1.rst`) routes clean
-and passes those three items at sign-off, setup by 0.5 ps. Flat timing of
+and passes those three items at sign-off, setup by 0.5 ps; a whole sign-off
+run of that hand-made top passed every check but `record`, which its new
+buffers moved by 2.06% of cell area. Flat timing of
 route-4 misses the same 3.9 ps of setup and meets hold in both modes at SS and
 FF. The bank's new budgets are met on every pin of the route-4 top
 (`runs/bank_budgets.txt`). Each open item stands with its figure and cause in
