@@ -114,6 +114,40 @@ repair inserted) is one lead left: the round's slew repair may rebuild it, and
 the incremental global route then gives it new guides. The other is to route
 every signal net again on the kept guides, as a last try of the loop.
 
-No further top was built in this session, so ``make signoff`` at the current
-commit stops in the top's repair round, and the top's sign-off, flat timing and
-the own checks on the routed netlists did not run on this build.
+Every net routed again (eco-2)
+------------------------------
+
+Commit a661ea9 makes every try after such a stop route all signal nets again
+on the kept guides. That try was run by hand on the same routed database
+(``run_eco.tcl`` with the flop named in ``eco_avoid.txt``, 8 threads), not
+through ``make``: the round repaired as before, 29,038 routed nets lost their
+wires, and the detailed route passed the pin and ended clean after seven passes
+(13,916, 2,683, 2,079, 42, 9, 9 and 0 violations) in 47 minutes. After the
+final stage, sign-off ran only ``slack``, ``clocks``, ``electrical`` and
+``routing`` on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - eco-2
+   * - setup at SS
+     - +10.1 ps
+   * - hold
+     - +4.1 ps (FF)
+   * - clock pin slew
+     - 50.4 ps (limit 60)
+   * - port register skew
+     - 40.5 ps (limit 50)
+   * - routing
+     - passed, no marker
+   * - signal slew
+     - 1 pin over: 322.1 ps at ``place4929/A`` against 320 ps (both modes
+       at SS)
+
+So the top built on the clean-2 bank meets timing and the clock limits, and
+misses by one slew of 2.1 ps. The rest of its sign-off, flat timing, the bank
+budget check and the other own checks were not run on it, and ``make
+signoff`` at commit a661ea9 has not been run: its top's repair round would
+stop once on the pin and then take this path.

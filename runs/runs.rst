@@ -145,3 +145,12 @@ The record of each run is the ``.rst`` file of its name.
      - bank +10.7 (FF, sign-off); top -1.0 (routed, before the round)
      - 0
      - bank 0 / 15,137; top n/a / 82,782
+   * - eco-2
+     - sdiv_engine
+     - a661ea9
+     - clean-2's routed top, repair round with every net routed again, routed clean (sign-off slack, clocks, electrical and routing only): 1 slew pin at 322.1 ps
+     - +10.1 (sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0 / 82,782

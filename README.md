@@ -19,8 +19,14 @@ from the routed top (`constraints/sdiv_bank.budgets.csv`). The top of the
 same build did not finish: its routed repair round stops with DRT-1231 on a
 scan enable pin of the egress FIFO, and neither routing again in the same
 session, nor keeping new cells clear of that flop, nor keeping the flop as
-routed got past it (`runs/clean-2.rst`). So `make signoff` at the current
-commit stops in the top's repair round.
+routed got past it (`runs/clean-2.rst`). Routing every net again on the kept
+guides did: run by hand on that database (eco-2), the round routed clean, and
+sign-off's `slack`, `clocks` and `routing` passed (setup +10.1 ps, hold +4.1
+ps, clock slew 50.4 ps, port skew 40.5 ps), with one signal pin at 322.1 ps
+against 320. The flow now takes that path on the try after such a stop
+(commit a661ea9), but `make signoff` has not been run at that commit, and the
+top's whole sign-off, flat timing and the own checks on a top built on the new
+bank have not run.
 
 The last top signed off whole is route-4 (flow of commit b698f65): it misses
 setup by 3.8 ps on one clock gating check, slew by up to 10 ps on 3 signal
@@ -45,7 +51,7 @@ starting utilization).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock | 1.0 GHz at SS, 0.63 V, 100 C | bank +34.9 ps worst setup slack at sign-off; top -3.8 ps at sign-off (banks by their timing views), +0.5 ps after the wider repair round; flat -3.9 ps | bank clean-2, 8f2a4bf; top and flat route-4, b698f65; eco-1, 4300224 |
+| main clock | 1.0 GHz at SS, 0.63 V, 100 C | bank +34.9 ps worst setup slack at sign-off; top on the clean-2 bank +10.1 ps (sign-off `slack` only); top -3.8 ps in route-4, the last whole top sign-off; flat -3.9 ps (route-4) | bank clean-2, 8f2a4bf; top eco-2, a661ea9; route-4, b698f65 |
 | hold at SS and FF | no negative slack | bank +34.9 ps (SS), +10.7 ps (FF); top +21.0 ps (SS), +9.8 ps (FF); flat +11.0 ps (SS), +6.2 ps (func, FF), +2.6 ps (shift, FF) | bank clean-2, 8f2a4bf; top and flat route-4, b698f65 |
 | sustained throughput | 8 bins per cycle | 8.000 | bench `workload`, b698f65 |
 | egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | bench `workload`, b698f65 |
@@ -90,8 +96,7 @@ checks on the routed netlists: the pin order of the bank copies, flat timing
 share, the IR-drop split and the floorplan check. It takes about three and a
 half hours on 8 threads and fails unless both levels give SIGNOFF PASS and
 every own check passes. Its last run from a clean checkout is recorded in
-`runs/clean-2.rst`; at the current commit it stops in the top's routed repair
-round (see above).
+`runs/clean-2.rst`, whose top stopped in its routed repair round (see above).
 
 The flow runs by stage and level, for example `make place BLOCK=sdiv_bank`
 (stages `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`,
