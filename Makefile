@@ -1,4 +1,4 @@
-# Physical flow of sdiv_bank and sdiv_engine: make synth|floorplan|gplace|place|cts|grt|route|eco|final|gds|views|report BLOCK=...
+# Physical flow of sdiv_bank and sdiv_engine: make synth|floorplan|gplace|place|cts|grt|route|eco|touch|final|gds|views|report BLOCK=...
 
 BLOCK ?= sdiv_bank
 THREADS ?= 8
@@ -23,6 +23,7 @@ SYNTH_BLOCK_LIBS :=
 BLOCK_VIEWS :=
 STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 BLOCK_GDS :=
+FINAL_FROM := 5_eco
 else ifeq ($(BLOCK),sdiv_engine)
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/spine/*.sv)) $(RTL_DIR)/sdiv_engine.sv
 SYNTH_HIERARCHY := keep
@@ -30,6 +31,8 @@ SYNTH_BLOCK_LIBS := build/sdiv_bank/views/sdiv_bank_SS.lib
 BLOCK_VIEWS := $(foreach view,sdiv_bank.lef sdiv_bank_SS.lib sdiv_bank_TT.lib sdiv_bank_FF.lib,build/sdiv_bank/views/$(view))
 STREAM_LEFS := build/sdiv_bank/views/sdiv_bank.lef
 BLOCK_GDS := build/sdiv_bank/6_final.gds
+# The top's last routed round may route every net again, so a touch-up round on its own extraction follows.
+FINAL_FROM := 5_touch
 else
 $(error BLOCK must be sdiv_bank or sdiv_engine)
 endif
@@ -60,7 +63,7 @@ endef
 
 COMMON := $(LIB)/setup.tcl $(OWN)/setup.tcl
 
-.PHONY: synth floorplan gplace place cts grt route eco final gds views report check ci signoff floorplan-record clean
+.PHONY: synth floorplan gplace place cts grt route eco touch final gds views report check ci signoff floorplan-record clean
 
 synth:
 	$(if $(strip $(RTL_FILES)),,$(error no RTL for $(BLOCK) under $(RTL_DIR)))
@@ -108,11 +111,17 @@ eco: route
 	  $(COMMON) $(LIB)/run_eco.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/eco.tcl $(SDC) $(BLOCK_VIEWS),\
 	  $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_eco.tcl)
 
+# Touch-up round on the extraction of the repaired database, with the edits in flow/BLOCK/touch.tcl
+touch: eco
+	$(call stage,5_touch,$(BUILD_DIR)/5_touch.odb,$(BUILD_DIR)/5_eco.odb \
+	  $(COMMON) $(LIB)/extract.tcl $(LIB)/run_touch.tcl $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/touch.tcl $(SDC) $(BLOCK_VIEWS),\
+	  STAGE=5_eco timeout 1h $(OPENROAD) $(LIB)/extract.tcl && timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_touch.tcl)
+
 # Final database, DEF, netlist and SPEF, then timing of each mode at SS, TT and FF and the worst clock
 # slew at each corner
-final: eco
-	$(call stage,6_final,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/5_eco.odb $(COMMON) $(LIB)/run_final.tcl $(LIB)/checks.tcl $(OWN)/place.tcl $(BLOCK_VIEWS),\
-	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_final.tcl)
+final: $(if $(filter 5_touch,$(FINAL_FROM)),touch,eco)
+	$(call stage,6_final,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON) $(LIB)/run_final.tcl $(LIB)/checks.tcl $(OWN)/place.tcl $(BLOCK_VIEWS),\
+	  FINAL_FROM=$(FINAL_FROM) timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_final.tcl)
 	$(call stage,report_final,$(BUILD_DIR)/reports/final_shift.rpt,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
 	  $(COMMON) $(LIB)/report_final.tcl $(LIB)/clock.tcl $(LIB)/report_clock_slew.tcl $(SDC) $(BLOCK_VIEWS),\
 	  for mode in func shift; do MODE=$$mode CORNERS="SS TT FF" timeout 1h $(OPENROAD) $(LIB)/report_final.tcl || exit 1; done && \

@@ -1,8 +1,9 @@
-# Stage 6: filler cells, the final database, DEF and netlist, then extraction
+# Stage 6: filler cells, the final database, DEF and netlist, then extraction. FINAL_FROM names the
+# routed stage that it starts from (5_eco, or 5_touch where the level has a touch-up round).
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/checks.tcl
 
-load_stage $build_dir/5_eco.odb
+load_stage $build_dir/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_eco"}].odb
 source $flow_dir/$block_name/place.tcl
 check_scan_chains $scan_chains
 
