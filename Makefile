@@ -114,8 +114,8 @@ eco: route
 # Touch-up round on the extraction of the repaired database, with the edits in flow/BLOCK/touch.tcl
 touch: eco
 	$(call stage,5_touch,$(BUILD_DIR)/5_touch.odb,$(BUILD_DIR)/5_eco.odb \
-	  $(COMMON) $(LIB)/extract.tcl $(LIB)/run_touch.tcl $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/touch.tcl $(SDC) $(BLOCK_VIEWS),\
-	  STAGE=5_eco timeout 1h $(OPENROAD) $(LIB)/extract.tcl && timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_touch.tcl)
+	  $(COMMON) $(LIB)/extract.tcl $(LIB)/run_touch.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/touch.tcl $(SDC) $(BLOCK_VIEWS),\
+	  STAGE=5_eco timeout 1h $(OPENROAD) $(LIB)/extract.tcl && $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_touch.tcl)
 
 # Final database, DEF, netlist and SPEF, then timing of each mode at SS, TT and FF and the worst clock
 # slew at each corner

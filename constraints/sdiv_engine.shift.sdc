@@ -18,7 +18,10 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driver, since write_timing_model would add its delay to every arc.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # clk: chains 0 to 10, and the functional pins at their functional budgets

@@ -15,6 +15,33 @@ source $flow_dir/$block_name/place.tcl
 source $flow_dir/$block_name/clock.tcl
 source $flow_dir/$block_name/route.tcl
 set block [ord::get_db_block]
+set log_file $build_dir/logs/5_touch.log
+set log_offset [expr {[file exists $log_file] ? [file size $log_file] : 0}]
+
+# The router can stop with DRT-1231 on a pin that the round did not touch: in a trial on eco-2's
+# database, an egress FIFO flop's scan enable pin, after 10 changed nets. The stage then ends with the
+# cell named in $build_dir/eco_avoid.txt, and flow/lib/eco_loop.sh runs it again in a new session, where
+# every net on a cell so named is routed again too.
+set avoid_file $build_dir/eco_avoid.txt
+set avoided {}
+if {[file exists $avoid_file]} {
+  set channel [open $avoid_file]
+  set avoided [split [string trim [read $channel]] \n]
+  close $channel
+}
+set avoided_nets {}
+foreach name $avoided {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 50 "$avoid_file names no instance $name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend avoided_nets $net
+    }
+  }
+}
 utl::report "Touch-up: before the round [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 report_worst_slack -max
 report_worst_slack -min
@@ -67,11 +94,34 @@ dict for {name pins} [touch_prints $block] {
   }
   incr changed
 }
-utl::report "Touch-up: $changed nets changed"
+foreach net [lsort -unique $avoided_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+utl::report "Touch-up: $changed nets changed, [llength [lsort -unique $avoided_nets]] of them on cells named in $avoid_file"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_touch_congestion.rpt
 if {$changed} {
   set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
-  detailed_route -output_drc $build_dir/reports/5_touch_drc.rpt -verbose 1 {*}$iterations
+  if {[catch {detailed_route -output_drc $build_dir/reports/5_touch_drc.rpt -verbose 1 {*}$iterations} message]} {
+    # The logger writes the router's message to this session's part of the stage log before it stops.
+    if {![file readable $log_file]} {
+      utl::error FLW 51 "the router stopped and its log $log_file cannot be read"
+    }
+    set channel [open $log_file]
+    seek $channel $log_offset
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {[llength $pins]} {
+      set pin [lindex $pins end]
+      set channel [open $avoid_file a]
+      puts $channel [file dirname $pin]
+      close $channel
+      utl::error FLW 52 "detailed route stopped on $pin without access point; its cell is added to $avoid_file"
+    }
+    error $message
+  }
   # The router ends after its last pass whether or not it is clean.
   set channel [open $build_dir/reports/5_touch_drc.rpt]
   set markers [regexp -all {violation type} [read $channel]]
