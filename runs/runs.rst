@@ -154,3 +154,12 @@ The record of each run is the ``.rst`` file of its name.
      - +4.1 (FF, sign-off)
      - 0
      - 0 / 82,782
+   * - touch-1
+     - sdiv_engine
+     - 0596898
+     - eco-2's routed top, touch-up round on its own extraction, routed clean on the second try (sign-off slack, clocks, electrical, routing and placement only): no slew pin over
+     - +10.0 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0
+     - 0 / 82,782
