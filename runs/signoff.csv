@@ -25,17 +25,17 @@ sdiv_engine,bench_read_latency_bank3_cycles,7
 sdiv_engine,bench_read_latency_max_cycles,7
 sdiv_engine,bench_read_latency_min_cycles,7
 sdiv_engine,bench_sustained_bins_per_cycle,8
-sdiv_engine,cell_area_um2,4326.19
+sdiv_engine,cell_area_um2,4384.56
 sdiv_engine,core_area_um2,82782.1
 sdiv_engine,die_area_um2,83228.4
 sdiv_engine,excepted_endpoints,642
 sdiv_engine,exceptions,16
-sdiv_engine,hold_slack_ns,0.009421
+sdiv_engine,hold_slack_ns,0.004378
 sdiv_engine,max_delays_ns,13.1
 sdiv_engine,period_ns,1
 sdiv_engine,power_mw,347.321
 sdiv_engine,read_latency_spread_cycles,0
-sdiv_engine,setup_slack_ns,0.009381
+sdiv_engine,setup_slack_ns,0.010024
 sdiv_engine,synth_cells,21723
 sdiv_engine,timed_endpoints,28966
-sdiv_engine,wire_length_um,377579
+sdiv_engine,wire_length_um,385614
