@@ -21,6 +21,7 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 summary=$out_dir/summary.rpt
 printf "%-6s %-6s %10s %10s %10s %10s %12s %15s %s\n" mode corner setup_wns setup_tns hold_wns hold_tns \
   bank_hold boundary_hold result > "$summary"
+status=0
 for session in ${FLAT_SESSIONS:-func:SS func:FF shift:SS shift:FF}; do
   mode=${session%%:*}
   corner=${session#*:}
