@@ -100,19 +100,19 @@ Clocks and resets
    * - ``clk``
      - 1.0 ns, 10 ns
      - 6,536 in the spine
-     - 497 ps
-     - 375 ps
-     - 305 ps
+     - 534 ps
+     - 408 ps
+     - 336 ps
    * - ``hclk``
      - 2.5 ns, 10 ns
      - 177 in the AHB slave and its side of the crossing
-     - 113 ps
-     - 84 ps
-     - 69 ps
+     - 112 ps
+     - 83 ps
+     - 67 ps
 
 The insertion delays are the mean arrival at the spine's register clock pins,
 from the clock port, on the routed top with extracted parasitics (run
-route-4). The banks' registers are balanced to them through the banks' own
+clean-3, the build of release 1.0). The banks' registers are balanced to them through the banks' own
 trees. The two clocks are asynchronous and every crossing is inside the block.
 ``rst_n`` is asynchronous and must be held low for at least 16 ``clk`` cycles,
 ``hresetn`` is synchronous to ``hclk`` and must be held low for at least 4
@@ -278,8 +278,16 @@ tables and on a bank without parasitics.
 The uniform 200 ps budgets of the first bank SDC were not met on the route-4
 top: 607 pins missed at SS and 770 at FF, while flat timing met those paths.
 The budgets per group above were drawn from that top, and on it every pin
-meets them, with 17.0 ps left at SS (``sym_valid`` of ``u_bank3``) and 0.6 ps
-at FF (``rd_addr`` of ``u_bank1``), from ``runs/bank_budgets.txt``. The bank
-of clean-2 was built and signed off to them; the top built on that bank did
-not finish its routed repair round (``runs/clean-2.rst``), so the check has
-not yet been read on a top built on the new bank.
+met them, with 17.0 ps left at SS and 0.6 ps at FF. The bank of clean-3 (the
+build of release 1.0) was built and signed off to them, but the top built on
+it does not keep them: 12 pins miss at SS, worst ``sym_addr[1]`` of
+``u_bank3`` at 234.4 ps against 200 (also ``tbl_index``, ``sym_valid`` and
+``wr_prefetch``), and 97 at FF, worst ``tbl_done`` of ``u_bank2``, whose
+capture station needs it held 41.9 ps after the bank's mean clock against a
+budget of 0 (also ``tbl_rdata``, ``sym_data`` and ``wr_*``)
+(``runs/bank_budgets.txt``). Flat timing of the same build passes in both
+modes at SS and FF, so the paths work as built, but the partition contract is
+not held and stays open in ``signoff/pending``. The top's flow times the
+banks through their timing views, which carry the bank's real internal
+timing rather than the budgets, so nothing in the top's repair holds it to
+them.

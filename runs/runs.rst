@@ -163,3 +163,12 @@ The record of each run is the ``.rst`` file of its name.
      - +4.4 (FF, sign-off)
      - 0
      - 0 / 82,782
+   * - clean-3
+     - both levels
+     - 0596898
+     - make signoff from a clean checkout (release 1.0): SIGNOFF PASS at both levels, also with --release; flat timing and every own check pass but the bank budgets (12 pins at SS, 97 at FF); 4 h 6 min
+     - bank +34.9, top +10.0, flat +9.5 (sign-off)
+     - 0
+     - bank +10.7, top +4.4, flat +4.4 (FF, sign-off)
+     - 0
+     - bank 0 / 15,137; top 0 / 82,782
