@@ -287,7 +287,12 @@ capture station needs it held 41.9 ps after the bank's mean clock against a
 budget of 0 (also ``tbl_rdata``, ``sym_data`` and ``wr_*``)
 (``runs/bank_budgets.txt``). Flat timing of the same build passes in both
 modes at SS and FF, so the paths work as built, but the partition contract is
-not held and stays open in ``signoff/pending``. The top's flow times the
-banks through their timing views, which carry the bank's real internal
-timing rather than the budgets, so nothing in the top's repair holds it to
-them.
+not held and stays open in ``signoff/pending``. Flat timing of that build shows
+the cause on both worst pins: the top's station registers are clocked well
+after the bank's registers. The request station that drives ``sym_addr[1]``
+of ``u_bank3`` is clocked at 584.7 ps at SS, and the bank register behind
+the pin at 462.3 ps; the response station that captures ``tbl_done`` of
+``u_bank2`` is clocked at 384.8 ps at FF, and the bank register that drives
+it at 317.2 ps. The top's flow times the banks through their timing views,
+which carry the bank's real internal timing rather than the budgets, so
+nothing in the top's tree or repair holds it to them.

@@ -118,7 +118,10 @@ Every own check ran on the routed netlists of the build:
      - **failed**: the table agrees with both bank SDCs, but 12 pins miss at
        SS (worst ``sym_addr[1]`` of ``u_bank3``, -34.4 ps) and 97 at FF
        (worst ``tbl_done`` of ``u_bank2``, -41.9 ps); the copy with the least
-       margin in each group is in ``runs/bank_budgets.txt``
+       margin in each group is in ``runs/bank_budgets.txt``. The paths of
+       the two worst pins, read in a flat session of the same build, show
+       the top's station registers clocked 122 ps (SS) and 68 ps (FF) after
+       the bank registers across the pin
    * - bank budgets bad cases (``tests/cases/bank_budgets_bad``)
      - passed: the check failed on each bad input, as it must
    * - scan shift (``scripts/check_scan_shift.sh``)
