@@ -16,7 +16,7 @@ partition `sdiv_bank`, each with two division lanes and ten SRAMs.
 (`make signoff` in a fresh clone of commit 0596898, `runs/clean-3.rst`):
 `sdiv_bank` with 28 checks passed and `sdiv_engine`, with its four hardened
 banks, with 29 passed (the rest not applicable). `signoff run --release`
-gives SIGNOFF PASS at both levels on that build. The RTL, constraints, flow
+gives SIGNOFF PASS at both levels on that build (`runs/release-1.0.txt`). The RTL, constraints, flow
 and sign-off configuration of the release are those of commit 0596898; the
 commits since then add records and documents and mend the flat timing script.
 
