@@ -18,8 +18,8 @@ The bank
 --------
 
 The bank was built from its RTL to GDS and its views in 29 minutes (05:50 to
-06:19). Its stages gave the same databases as clean-2: its abstract, its
-three timing views and its pin order file are byte for byte those of clean-2.
+06:19). Its abstract, its three timing views and its pin order file are
+byte for byte those of clean-2.
 Its whole sign-off gave SIGNOFF PASS (28 checks passed; lock, frozen,
 antenna, rebuilt, levels and faults not applicable): setup +34.9 ps (SS),
 hold +10.7 ps (FF), 19,781 placed cells, cell area 2,579.3 um2, static drop
