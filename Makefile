@@ -21,6 +21,7 @@ RTL_FILES := $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_
 SYNTH_HIERARCHY := flat
 SYNTH_BLOCK_LIBS :=
 BLOCK_VIEWS :=
+BLOCK_CLOCKS :=
 STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 BLOCK_GDS :=
 FINAL_FROM := 5_eco
@@ -30,6 +31,8 @@ SYNTH_HIERARCHY := keep
 SYNTH_BLOCK_LIBS := build/sdiv_bank/views/sdiv_bank_SS.lib
 BLOCK_VIEWS := $(foreach view,sdiv_bank.lef sdiv_bank_SS.lib sdiv_bank_TT.lib sdiv_bank_FF.lib,build/sdiv_bank/views/$(view))
 STREAM_LEFS := build/sdiv_bank/views/sdiv_bank.lef
+# The bank's mean clock arrival from its clk pin, to which the tree brings the stations that face it
+BLOCK_CLOCKS := build/sdiv_bank/views/sdiv_bank_SS_clock.csv
 BLOCK_GDS := build/sdiv_bank/6_final.gds
 # The top's last routed round may route every net again, so a touch-up round on its own extraction follows.
 FINAL_FROM := 5_touch
@@ -92,7 +95,7 @@ place: gplace
 
 cts: place
 	$(call stage,4_cts,$(BUILD_DIR)/4_cts.odb,$(BUILD_DIR)/3_place.odb \
-	  $(COMMON) $(LIB)/run_cts.tcl $(LIB)/clock.tcl $(OWN)/place.tcl $(OWN)/clock.tcl $(SDC) $(BLOCK_VIEWS),\
+	  $(COMMON) $(LIB)/run_cts.tcl $(LIB)/clock.tcl $(OWN)/place.tcl $(OWN)/clock.tcl $(SDC) $(BLOCK_VIEWS) $(BLOCK_CLOCKS),\
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_cts.tcl)
 
 grt: cts

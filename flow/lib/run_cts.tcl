@@ -38,6 +38,12 @@ if {[info exists leaf_radius]} {
   detailed_placement
   estimate_parasitics -placement
 }
+# A block with hardened blocks inside brings the registers that face them to their clock (its clock.tcl)
+if {[info commands balance_block_clocks] ne ""} {
+  balance_block_clocks
+  read_flow_constraints
+  estimate_parasitics -placement
+}
 if {[info exists port_window]} {
   delay_early_port_leaves $port_clock $port_window $port_delay_buffer 3
   read_flow_constraints

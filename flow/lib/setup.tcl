@@ -46,8 +46,9 @@ proc read_libs {} {
     foreach lib [kit_libs $corner] {
       read_liberty -corner $corner $lib
     }
+    # An entry is a file, or -min or -max and a file for the early or late analysis alone.
     foreach lib [dict get $block_libs $corner] {
-      read_liberty -corner $corner $lib
+      read_liberty -corner $corner {*}$lib
     }
   }
 }

@@ -26,3 +26,270 @@ set gate_distance 20
 # one gating check missed setup by 3.8 ps with 196 ps at its enable.
 set gate_enable_slew 100
 set gate_enable_buffer BUFx4_ASAP7_75t_L
+
+# Bank-facing registers at the banks' clock
+# The port budgets of the banks count from the mean clock arrival at each bank's registers, which is
+# the arrival at its clk pin plus the bank's own mean from that pin (sdiv_bank_SS_clock.csv, written
+# with the bank's views). The tree builder balances the top's registers against the latest of the
+# bank's registers instead (its max_clock_tree_path), and its leaves spread by about 90 ps, so on
+# clean-3 the stations were clocked up to 93 ps after the banks they face (south stations 545 to 575 ps
+# at SS against 491 to 499 ps in banks 2 and 3): 12 input budgets were missed at SS and, at the
+# capture stations, 97 hold budgets at FF, while every path met timing. After the tree, the stations
+# are brought within the window of their banks' means at SS (balance_block_clocks below).
+set facing_banks {u_bank0 u_bank1 u_bank2 u_bank3}
+set facing_clock_csv $root_dir/build/sdiv_bank/views/sdiv_bank_SS_clock.csv
+set facing_window 15
+set facing_bank_buffer BUFx4_ASAP7_75t_L
+set facing_bank_step 25.0
+set facing_bank_cap 20.0
+set facing_leaf_buffer BUFx2_ASAP7_75t_L
+set facing_leaf_step 20.0
+set facing_rounds 8
+
+# The bank's own mean arrival at its registers from its clk pin, at SS (ps)
+proc facing_bank_mean {} {
+  global facing_clock_csv
+  set channel [open $facing_clock_csv]
+  set mean ""
+  foreach line [split [read $channel] \n] {
+    set fields [split $line ,]
+    if {[lindex $fields 0] eq "clk" && [lindex $fields 1] eq "SS"} {
+      set mean [lindex $fields 4]
+    }
+  }
+  close $channel
+  if {![string is double -strict $mean]} {
+    utl::error FLW 40 "$facing_clock_csv holds no mean for clk at SS"
+  }
+  return $mean
+}
+
+# {register instance name {bank ...}}: the top's registers that launch into a bank pin or capture from one,
+# found in the netlist through buffers and inverters back from an input pin and through any single-output
+# cell forward from an output pin, up to eight cells deep (OpenSTA's get_fanin stops the session here).
+proc facing_is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc facing_registers {} {
+  global facing_banks
+  set block [ord::get_db_block]
+  set found {}
+  set unresolved 0
+  foreach bank $facing_banks {
+    foreach iterm [[$block findInst $bank] getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || $pin eq "clk" || [$net getSigType] in {POWER GROUND}} continue
+      set registers {}
+      if {[$iterm isInputSignal]} {
+        set frontier [list $net]
+        for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+          set next {}
+          foreach n $frontier {
+            if {[llength [$n getBTerms]]} continue
+            set driver [net_driver $n]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[facing_is_register $inst]} {
+              lappend registers [$inst getName]
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+              lappend next [[$inst findITerm A] getNet]
+            } else {
+              incr unresolved
+            }
+          }
+          set frontier $next
+        }
+      } else {
+        set frontier [list $net]
+        for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+          set next {}
+          foreach n $frontier {
+            foreach load [$n getITerms] {
+              if {[$load isOutputSignal] || [$load getInst] eq [$iterm getInst]} continue
+              set inst [$load getInst]
+              if {[facing_is_register $inst]} {
+                if {[[$load getMTerm] getName] eq "D"} {
+                  lappend registers [$inst getName]
+                }
+                continue
+              }
+              if {[$inst isBlock]} continue
+              set outputs [lmap out [$inst getITerms] {expr {[$out isOutputSignal] && [$out getNet] ne "NULL" ? [$out getNet] : [continue]}}]
+              if {[llength $outputs] == 1} {
+                lappend next [lindex $outputs 0]
+              } else {
+                incr unresolved
+              }
+            }
+          }
+          set frontier $next
+        }
+      }
+      foreach name $registers {
+        set name [string map {\\ {}} $name]
+        if {![dict exists $found $name] || $bank ni [dict get $found $name]} {
+          dict lappend found $name $bank
+        }
+      }
+    }
+  }
+  utl::report "Bank-facing registers: [dict size $found] found, $unresolved branches through cells with several outputs or none left"
+  return $found
+}
+
+# SS arrival (ps) at every register clock pin of clk and at each bank's register mean
+proc facing_arrivals {bank_mean} {
+  global facing_banks
+  set registers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict set registers [file dirname [get_full_name $pin]] [expr {[dict get $corners SS] * 1e12}]
+  }
+  set references {}
+  foreach bank $facing_banks {
+    set vertex [lindex [[get_pins $bank/clk] vertices] 0]
+    dict set references $bank [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk SS] * 1e12 + $bank_mean}]
+  }
+  return [list $registers $references]
+}
+
+# One buffer ahead of an input pin's net, or a chain of them, each on a net of its own
+proc facing_delay {iterm master count prefix} {
+  global facing_serial
+  set block [ord::get_db_block]
+  set net_in [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set box [$iterm getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    set name "${prefix}_[incr facing_serial]"
+    set net_out [odb::dbNet_create $block ${name}_net]
+    $net_out setSigType CLOCK
+    place_clock_buffer $master $name $net_in $net_out [$box xMin] [$box yMin]
+    set net_in $net_out
+  }
+  $iterm disconnect
+  $iterm connect $net_in
+}
+
+# offsets (ps) of the facing registers of each bank, and of each leaf, from their banks' means
+proc facing_offsets {facing arrivals references} {
+  set banks {}
+  dict for {name bank_list} $facing {
+    if {![dict exists $arrivals $name]} continue
+    foreach bank $bank_list {
+      dict lappend banks $bank [expr {[dict get $arrivals $name] - [dict get $references $bank]}]
+    }
+  }
+  return $banks
+}
+
+# First each bank's clock pin is delayed, one buffer a round, until no register that faces the bank
+# comes later than the window after the bank's mean, as long as that mean stays within the cap after
+# the mean of the top's registers, from which the top's port budgets count: the scan pins run between
+# the top's ports and the banks with no station. Then, round by round, each leaf whose facing registers
+# come earlier than the window before their banks' means gets the chain of small buffers that brings
+# them into the window without taking its latest register past it, with the step that the last round
+# measured. The banks are not moved again once the leaves are. Taking a late leaf up the tree instead
+# disturbed its neighbours by up to 60 ps a round and did not settle.
+proc balance_block_clocks {} {
+  global facing_banks facing_window facing_bank_buffer facing_bank_step facing_bank_cap facing_leaf_buffer facing_leaf_step \
+    facing_rounds facing_serial
+  set facing_serial 0
+  set bank_mean [facing_bank_mean]
+  set facing [facing_registers]
+  set bank_buffers 0
+  for {set round 0} {$round < $facing_rounds} {incr round} {
+    lassign [facing_arrivals $bank_mean] arrivals references
+    set top {}
+    dict for {name time} $arrivals {
+      if {$name ni $facing_banks} {
+        lappend top $time
+      }
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+    set offsets [facing_offsets $facing $arrivals $references]
+    set line [format "Bank-facing clocks, bank round %d: top registers %.1f," $round $top_mean]
+    set early_banks {}
+    foreach bank $facing_banks {
+      set values [dict get $offsets $bank]
+      append line [format " %s %.1f (%+.1f..%+.1f)" $bank [dict get $references $bank] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      if {[tcl::mathfunc::max {*}$values] > $facing_window
+          && [dict get $references $bank] + $facing_bank_step <= $top_mean + $facing_bank_cap} {
+        lappend early_banks $bank
+      }
+    }
+    utl::report $line
+    if {![llength $early_banks]} break
+    foreach bank $early_banks {
+      facing_delay [[[ord::get_db_block] findInst $bank] findITerm clk] $facing_bank_buffer 1 clkbuf_facing
+      incr bank_buffers
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  set step $facing_leaf_step
+  set leaf_buffers 0
+  set previous {}
+  for {set round 0} {$round < $facing_rounds} {incr round} {
+    lassign [facing_arrivals $bank_mean] arrivals references
+    set leaves {}
+    foreach leaf [clock_leaf_nets] {
+      lassign $leaf net driver input port gate
+      set times {}
+      foreach iterm [$net getITerms] {
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        if {![is_register_clock $iterm] || ![dict exists $facing $name] || ![dict exists $arrivals $name]} continue
+        foreach bank [dict get $facing $name] {
+          lappend times [expr {[dict get $arrivals $name] - [dict get $references $bank]}]
+        }
+      }
+      if {[llength $times]} {
+        dict set leaves [$net getName] [list $input [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+      }
+    }
+    # the step that the last round's buffers gave
+    dict for {net record} $previous {
+      lassign $record count before
+      if {[dict exists $leaves $net]} {
+        set step [expr {max($step, ([lindex [dict get $leaves $net] 1] - $before) / $count)}]
+      }
+    }
+    set previous {}
+    set early 0
+    set late 0
+    set held 0
+    set worst_early 0
+    set worst_late 0
+    dict for {net record} $leaves {
+      lassign $record input low high
+      set worst_early [expr {min($worst_early, $low)}]
+      set worst_late [expr {max($worst_late, $high)}]
+      if {$high > $facing_window} {
+        incr late
+        continue
+      }
+      if {$low >= -$facing_window} continue
+      set count [expr {int(ceil((-$facing_window - $low) / $step))}]
+      while {$count > 0 && $high + $count * $step > $facing_window} {
+        incr count -1
+      }
+      if {!$count} {
+        incr held
+        continue
+      }
+      facing_delay $input $facing_leaf_buffer $count clkdelay_facing
+      incr leaf_buffers $count
+      dict set previous $net [list $count $low]
+      incr early
+    }
+    utl::report [format "Bank-facing clocks, leaf round %d: %d leaves from %+.1f to %+.1f ps, step %.1f ps, %d delayed, %d held, %d late" \
+      $round [dict size $leaves] $worst_early $worst_late $step $early $held $late]
+    if {!$early} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  utl::report "Bank-facing clocks: $bank_buffers buffers ahead of bank clock pins, $leaf_buffers ahead of leaves"
+}
