@@ -32,7 +32,7 @@ SYNTH_BLOCK_LIBS := build/sdiv_bank/views/sdiv_bank_SS.lib
 BLOCK_VIEWS := $(foreach view,sdiv_bank.lef sdiv_bank_SS.lib sdiv_bank_TT.lib sdiv_bank_FF.lib,build/sdiv_bank/views/$(view))
 STREAM_LEFS := build/sdiv_bank/views/sdiv_bank.lef
 # The bank's mean clock arrival from its clk pin, to which the tree brings the stations that face it
-BLOCK_CLOCKS := build/sdiv_bank/views/sdiv_bank_SS_clock.csv
+BLOCK_CLOCKS := build/sdiv_bank/views/sdiv_bank_SS_clock.csv build/sdiv_bank/views/sdiv_bank_FF_clock.csv
 BLOCK_GDS := build/sdiv_bank/6_final.gds
 # The top's last routed round may route every net again, so a touch-up round on its own extraction follows.
 FINAL_FROM := 5_touch

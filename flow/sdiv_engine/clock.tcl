@@ -37,7 +37,8 @@ set gate_enable_buffer BUFx4_ASAP7_75t_L
 # capture stations, 97 hold budgets at FF, while every path met timing. After the tree, the stations
 # are brought within the window of their banks' means at SS (balance_block_clocks below).
 set facing_banks {u_bank0 u_bank1 u_bank2 u_bank3}
-set facing_clock_csv $root_dir/build/sdiv_bank/views/sdiv_bank_SS_clock.csv
+set facing_clock_csv $root_dir/build/sdiv_bank/views/sdiv_bank_%s_clock.csv
+set facing_budgets $root_dir/constraints/sdiv_bank.budgets.csv
 set facing_window 15
 set facing_bank_buffer BUFx4_ASAP7_75t_L
 set facing_bank_step 25.0
@@ -46,20 +47,21 @@ set facing_leaf_buffer BUFx2_ASAP7_75t_L
 set facing_leaf_step 20.0
 set facing_rounds 8
 
-# The bank's own mean arrival at its registers from its clk pin, at SS (ps)
-proc facing_bank_mean {} {
+# The bank's own mean arrival at its registers from its clk pin at a corner (ps)
+proc facing_bank_mean {{corner SS}} {
   global facing_clock_csv
-  set channel [open $facing_clock_csv]
+  set file [format $facing_clock_csv $corner]
+  set channel [open $file]
   set mean ""
   foreach line [split [read $channel] \n] {
     set fields [split $line ,]
-    if {[lindex $fields 0] eq "clk" && [lindex $fields 1] eq "SS"} {
+    if {[lindex $fields 0] eq "clk" && [lindex $fields 1] eq $corner} {
       set mean [lindex $fields 4]
     }
   }
   close $channel
   if {![string is double -strict $mean]} {
-    utl::error FLW 40 "$facing_clock_csv holds no mean for clk at SS"
+    utl::error FLW 40 "$file holds no mean for clk at $corner"
   }
   return $mean
 }
@@ -196,7 +198,7 @@ proc balance_block_clocks {} {
   global facing_banks facing_window facing_bank_buffer facing_bank_step facing_bank_cap facing_leaf_buffer facing_leaf_step \
     facing_rounds facing_serial
   set facing_serial 0
-  set bank_mean [facing_bank_mean]
+  set bank_mean [facing_bank_mean SS]
   set facing [facing_registers]
   set bank_buffers 0
   for {set round 0} {$round < $facing_rounds} {incr round} {
@@ -292,4 +294,145 @@ proc balance_block_clocks {} {
     estimate_parasitics -placement
   }
   utl::report "Bank-facing clocks: $bank_buffers buffers ahead of bank clock pins, $leaf_buffers ahead of leaves"
+  global build_dir
+  write_bank_budget_constraints $build_dir/4_cts.budgets.sdc
+  source $build_dir/4_cts.budgets.sdc
+}
+
+# Bank budgets as path constraints of the flow
+# The flow times the banks through their own timing views, whose arcs are those of the bank's logic,
+# so repair leaves a path that meets the period but spends more outside a bank than its budget allows:
+# on the balanced tree of b5ff46a, a bank's table done reached its station's register within 0.9 ps of
+# its setup budget along the select and 19.3 ps short of its hold budget along the direct branch. Once
+# the tree is balanced, each budgeted bank pin gets a set_max_delay and a set_min_delay whose required
+# times are those of the budget: for an input, the latest arrival at SS and the earliest at FF counted
+# from the bank's mean (its clk pin, midway between the early and late arrival that the derates give,
+# plus the bank's own mean); for an output, through the pin from the bank's clk pin, with the bank's
+# own arrival at the pin counted from its mean in the same way. The values are written to
+# 4_cts.budgets.sdc with the tree and read by the later stages; sign-off reads none of them.
+proc facing_read_budgets {} {
+  global facing_budgets
+  set channel [open $facing_budgets]
+  set rows {}
+  set header {}
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    set fields [lmap field [split $line ,] {string trim $field}]
+    if {$header eq ""} {
+      set header $fields
+      continue
+    }
+    set row {}
+    foreach column $header field $fields {
+      dict set row $column $field
+    }
+    lappend rows $row
+  }
+  close $channel
+  return $rows
+}
+
+# {corner {min|max seconds}} at a clock pin
+proc facing_clock_sides {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      lassign $key clock corner edge
+      if {$clock eq "clk"} {
+        dict set found $corner $side $time
+      }
+    }
+  }
+  return $found
+}
+
+# The latest (max) or earliest (min) data arrival or required time of clk paths at a pin and corner (ps)
+proc facing_pin_time {pin side kind corner} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {![regexp "^\\S+ $corner \\S+ clk " $tag] || [string first "(clock" $tag] >= 0} continue
+        set time [$path $kind]
+        if {abs($time) < 1e-8} {
+          lappend found [expr {$time * 1e12}]
+        }
+      }
+      $paths finish
+    }
+  }
+  if {![llength $found]} {
+    return ""
+  }
+  set pick [dict get {max,arrival max max,required min min,arrival min min,required max} $side,$kind]
+  return [tcl::mathfunc::$pick {*}$found]
+}
+
+proc write_bank_budget_constraints {file} {
+  global facing_banks
+  set period [expr {[get_property [get_clocks clk] period]}]
+  set means [dict create SS [facing_bank_mean SS] FF [facing_bank_mean FF]]
+  sta::worst_slack_cmd max
+  sta::find_requireds
+  set channel [open $file w]
+  puts $channel "# made by flow/sdiv_engine/clock.tcl (write_bank_budget_constraints) on the balanced tree:"
+  puts $channel "# bank port budgets of constraints/sdiv_bank.budgets.csv as path constraints of the flow (ps)"
+  set count 0
+  set skipped {}
+  foreach bank $facing_banks {
+    set clock_pin [get_pins $bank/clk]
+    set sides [facing_clock_sides $clock_pin]
+    set mid {}
+    foreach corner {SS FF} {
+      dict set mid $corner [expr {([dict get $sides $corner min] + [dict get $sides $corner max]) / 2 * 1e12}]
+    }
+    foreach row [facing_read_budgets] {
+      set max_budget [dict get $row func_max_ps]
+      set min_budget [dict get $row func_min_ps]
+      # scan_en is held in both modes. The scan outputs run to the top's ports, whose output delay
+      # counts from the clock at the top's mean register; a path constraint to a port drops that latency.
+      if {$max_budget eq "-" || [dict get $row ports] in {scan_en scan_out[*]}} continue
+      foreach pin [get_pins [lmap pattern [dict get $row ports] {string cat $bank/ $pattern}]] {
+        set name [get_full_name $pin]
+        if {[dict get $row direction] eq "input"} {
+          set required [facing_pin_time $pin max required SS]
+          set hold_required [facing_pin_time $pin min required FF]
+          if {$required eq "" || $hold_required eq ""} {
+            lappend skipped $name
+            continue
+          }
+          set late [expr {[dict get $mid SS] + [dict get $means SS] + $max_budget + $period - $required}]
+          set early [expr {[dict get $mid FF] + [dict get $means FF] + $min_budget - $hold_required}]
+          puts $channel [format "set_max_delay %.1f -to \[get_pins {%s}\]" $late $name]
+          puts $channel [format "set_min_delay %.1f -to \[get_pins {%s}\]" $early $name]
+        } else {
+          set arrival [facing_pin_time $pin max arrival SS]
+          set early_arrival [facing_pin_time $pin min arrival FF]
+          if {$arrival eq "" || $early_arrival eq ""} {
+            lappend skipped $name
+            continue
+          }
+          set late [expr {$max_budget - [dict get $means SS] + $arrival - [dict get $mid SS]}]
+          set early [expr {$early_arrival - [dict get $mid FF] - [dict get $means FF] + $min_budget}]
+          puts $channel [format "set_max_delay %.1f -from \[get_pins {%s/clk}\] -through \[get_pins {%s}\]" $late $bank $name]
+          puts $channel [format "set_min_delay %.1f -from \[get_pins {%s/clk}\] -through \[get_pins {%s}\]" $early $bank $name]
+        }
+        incr count
+      }
+    }
+  }
+  close $channel
+  utl::report "Bank budgets as flow constraints: $count pins, [llength $skipped] untimed left out[expr {[llength $skipped] ? ": [lrange $skipped 0 7]" : ""}]"
+}
+
+# The later stages read the constraints of the balanced tree.
+if {[[ord::get_db_block] findInst clkbuf_facing_1] ne "NULL"} {
+  if {![file exists $build_dir/4_cts.budgets.sdc]} {
+    utl::error FLW 41 "the tree is balanced but $build_dir/4_cts.budgets.sdc is missing"
+  }
+  source $build_dir/4_cts.budgets.sdc
 }
