@@ -29,7 +29,9 @@ Hand-off views
      - ``sdiv_engine/views/sdiv_engine_pins.csv``
    * - bank partition
      - ``sdiv_bank/views/sdiv_bank.lef``, ``sdiv_bank_{SS,TT,FF}.lib``,
-       ``sdiv_bank/6_final.{gds,v,spef}``, ``sdiv_bank/views/sdiv_bank_pins.csv``
+       ``sdiv_bank/6_final.{gds,v,spef}``, ``sdiv_bank/views/sdiv_bank_pins.csv``,
+       and the mean register clock arrival from the ``clk`` pin per corner,
+       ``sdiv_bank/views/sdiv_bank_{SS,TT,FF}_clock.csv``
 
 The timing views are written from the routed database with its extracted
 parasitics, each corner in a session of its own and without a driving cell on
@@ -280,19 +282,23 @@ top: 607 pins missed at SS and 770 at FF, while flat timing met those paths.
 The budgets per group above were drawn from that top, and on it every pin
 met them, with 17.0 ps left at SS and 0.6 ps at FF. The bank of clean-3 (the
 build of release 1.0) was built and signed off to them, but the top built on
-it does not keep them: 12 pins miss at SS, worst ``sym_addr[1]`` of
-``u_bank3`` at 234.4 ps against 200 (also ``tbl_index``, ``sym_valid`` and
-``wr_prefetch``), and 97 at FF, worst ``tbl_done`` of ``u_bank2``, whose
-capture station needs it held 41.9 ps after the bank's mean clock against a
-budget of 0 (also ``tbl_rdata``, ``sym_data`` and ``wr_*``)
-(``runs/bank_budgets.txt``). Flat timing of the same build passes in both
-modes at SS and FF, so the paths work as built, but the partition contract is
-not held and stays open in ``signoff/pending``. Flat timing of that build shows
-the cause on both worst pins: the top's station registers are clocked well
-after the bank's registers. The request station that drives ``sym_addr[1]``
-of ``u_bank3`` is clocked at 584.7 ps at SS, and the bank register behind
-the pin at 462.3 ps; the response station that captures ``tbl_done`` of
-``u_bank2`` is clocked at 384.8 ps at FF, and the bank register that drives
-it at 317.2 ps. The top's flow times the banks through their timing views,
-which carry the bank's real internal timing rather than the budgets, so
-nothing in the top's tree or repair holds it to them.
+it did not keep them: 12 pins missed at SS, worst ``sym_addr[1]`` of
+``u_bank3`` at 234.4 ps against 200, and 97 at FF, worst ``tbl_done`` of
+``u_bank2`` at 41.9 ps short of its hold budget (``runs/bank_budgets.txt``),
+because the top's station registers were clocked up to 93 ps after the banks
+they face and its flow timed the banks through their own timing views.
+
+The top's flow now holds itself to the budgets (``runs/budget-1.rst``). The
+bank's views stage writes the mean clock arrival at the bank's registers from
+its ``clk`` pin at each corner (``sdiv_bank/views/sdiv_bank_{SS,TT,FF}_clock.csv``;
+229.1, 170.0 and 136.1 ps), from which the budgets count. After the top's
+tree, each bank's ``clk`` pin is delayed and the early station leaves are
+delayed, so that the 1,302 station registers that face a bank come no more
+than 15 ps before its mean at SS and, but for the leaves that a cap leaves
+late, no more than 15 ps after it (a bank's mean is kept within 20 ps of the
+top's, for the scan pins). Every budgeted bank pin gets a flow constraint with
+the budget's required time, which repair then meets. On budget-2 every pin
+meets its setup budget at SS (worst +0.9 ps, ``rd_data[66]`` of ``u_bank1``),
+and one pin misses its hold budget at FF: ``scan_in[0]`` of ``u_bank3``,
+-3.3 ps read on the top's side of its 52 ps boundary net. Neither budget-1 nor
+budget-2 is signed off: the top misses setup at SS on ``tx_ready``.

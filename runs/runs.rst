@@ -172,3 +172,21 @@ The record of each run is the ``.rst`` file of its name.
      - bank +10.7, top +4.4, flat +4.4 (FF, sign-off)
      - 0
      - bank 0 / 15,137; top 0 / 82,782
+   * - budget-1
+     - sdiv_engine
+     - 19d7cf4
+     - top on clean-3's bank with its stations brought to the banks' mean clock and the bank budgets as flow constraints: bank budgets met at SS, 1 pin at FF (-3.5 ps); SIGNOFF FAIL on setup
+     - -91.1 (sign-off)
+     - -4.0 ns
+     - passed (sign-off); flat +6.9 (FF)
+     - 0
+     - 0 / 82,782
+   * - budget-2
+     - sdiv_engine
+     - 8c0c4ae
+     - budget-1's routed repair round, touch-up round again with setup repair and no fanout limit: bank budgets met at SS, 1 pin at FF (-3.3 ps); sign-off slack only: FAIL on setup
+     - -37.6 (sign-off)
+     - -0.7 ns (flat)
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0 / 82,782

@@ -20,16 +20,28 @@ gives SIGNOFF PASS at both levels on that build (`runs/release-1.0.txt`). The RT
 and sign-off configuration of the release are those of commit 0596898; the
 commits since then add records and documents and mend the flat timing script.
 
-One own check misses, so `make signoff` ends NOT SIGNED OFF: the bank port
-budgets (`scripts/check_bank_budgets.sh`). The budgets per port group were
-drawn from route-4's top, and the top built on the bank made to them reaches
-12 bank pins later than their budgets at SS (worst by 34.4 ps, `sym_addr[1]`
-of `u_bank3`), and 97 pins miss their hold budgets at FF (worst by 41.9 ps,
-`tbl_done` of `u_bank2`, which its capture station needs held that much
-longer after the bank's clock than the budget gives). Flat timing of the same build, with both levels'
-extracted parasitics, passes in both modes at SS and FF, so the paths work as
-built; the partition contract between the levels is what is not held. The
-item stays in `signoff/pending` with its figures (`runs/bank_budgets.txt`).
+One own check misses on that build, so `make signoff` ended NOT SIGNED OFF:
+the bank port budgets (`scripts/check_bank_budgets.sh`). The budgets per port
+group were drawn from route-4's top, and the top built on the bank made to
+them reached 12 bank pins later than their budgets at SS (worst by 34.4 ps,
+`sym_addr[1]` of `u_bank3`), and 97 pins missed their hold budgets at FF
+(worst by 41.9 ps, `tbl_done` of `u_bank2`), because the top's station
+registers were clocked up to 93 ps after the banks they face. Flat timing of
+the same build, with both levels' extracted parasitics, passes in both modes
+at SS and FF, so the paths work as built; the partition contract between the
+levels is what is not held.
+
+**Since release 1.0** (commits b5ff46a, 19d7cf4 and 8c0c4ae,
+`runs/budget-1.rst`), the top's flow brings the stations to their banks' mean
+clock after the tree, holds every bank pin to its budget by path constraints
+of its own, and repairs setup in its touch-up round. On its builds budget-1
+and budget-2, the budgets are met at SS (worst +0.9 ps) and missed on one pin
+at FF (`scan_in[0]` of `u_bank3`, -3.3 ps on budget-2, read on the top's side
+of a 52 ps boundary net). Neither build is **signed off**: the top misses
+setup at SS on `tx_ready` into the transmit skid registers, by 91.1 ps on
+budget-1 and by 37.6 ps on budget-2. The bank, unchanged and byte for byte
+that of clean-3, gives SIGNOFF PASS. The budget item stays in
+`signoff/pending` with these figures; release 1.0 remains the signed-off build.
 
 The RTL is frozen, and later RTL changes need a reason from a report, a
 review or a failing test. The die is 206.604 x 402.840 um (83,228 um2), and
@@ -54,7 +66,7 @@ estimates.
 | engine size | about 104,000 cells and 40 SRAMs | 107,095 cells (27,971 and 4 x 19,781) and 40 SRAMs | clean-3 |
 | bank utilization | 56% starting | 55.98% | floorplan check, clean-3 |
 | partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, clean-3 |
-| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; **missed** on the clean-3 top: 12 pins at SS (worst -34.4 ps), 97 at FF (worst -41.9 ps) | `scripts/check_bank_budgets.sh`, clean-3 |
+| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; **missed** on the clean-3 top: 12 pins at SS (worst -34.4 ps), 97 at FF (worst -41.9 ps); on budget-2 (8c0c4ae, not signed off): none at SS (worst +0.9 ps), 1 at FF (-3.3 ps) | `scripts/check_bank_budgets.sh`, clean-3 and budget-2 |
 | SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, clean-3 |
 | routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | clean-3 |
 | static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57%, fed at 32 modelled bumps a rail; 0.89% for both levels (estimates) | clean-3 |
@@ -89,8 +101,11 @@ checks on the routed netlists: the pin order of the bank copies, flat timing
 (`scripts/check_scan_shift.sh`), the four-state reset simulation, the SLVT
 share, the IR-drop split and the floorplan check. It takes about four hours
 on 8 threads and fails unless both levels give SIGNOFF PASS and every own
-check passes. Its last run from a clean checkout, clean-3, took 4 hours 6 minutes and
-ended NOT SIGNED OFF on the bank budgets alone (`runs/clean-3.rst`).
+check passes. Its last run from a clean checkout, clean-3 (0596898), took 4 hours 6 minutes and
+ended NOT SIGNED OFF on the bank budgets alone (`runs/clean-3.rst`). The flow
+since then has not been run from a clean checkout; its builds of the top,
+budget-1 and budget-2, were made stage by stage on clean-3's bank
+(`runs/budget-1.rst`).
 
 The flow runs by stage and level, for example `make place BLOCK=sdiv_bank`
 (stages `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`,
