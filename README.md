@@ -18,7 +18,8 @@ partition `sdiv_bank`, each with two division lanes and ten SRAMs.
 banks, with 29 passed (the rest not applicable). `signoff run --release`
 gives SIGNOFF PASS at both levels on that build (`runs/release-1.0.txt`). The RTL, constraints, flow
 and sign-off configuration of the release are those of commit 0596898; the
-commits since then add records and documents and mend the flat timing script.
+commits since then add records and documents, mend the flat timing script and
+change the top's clock tree and repair (below).
 
 One own check misses on that build, so `make signoff` ended NOT SIGNED OFF:
 the bank port budgets (`scripts/check_bank_budgets.sh`). The budgets per port
