@@ -17,6 +17,18 @@ set port_delay_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10
 set shift_hold_margin 5
 
+# Hold repair keeps the setup margin that setup repair works to. On budget-1, the hold repair after
+# global route put a BUFx3 (24.5 ps at SS) on tx_ready ahead of every one of its loads, for a hold path
+# to the skid's valid register that read +26.2 ps at FF once routed, and the setup paths into the skid's
+# data registers came out 24.4 ps short on the same extraction.
+proc repair_hold {} {
+  global hold_margin shift_hold_margin setup_margin
+  repair_timing -hold -hold_margin $shift_hold_margin -setup_margin $setup_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The clock pins are driven as weakly as any input, 200 um from the middle of the spine.
 set clock_ports {clk hclk}
 set clock_pin_buffer BUFx16f_ASAP7_75t_L
@@ -294,9 +306,97 @@ proc balance_block_clocks {} {
     estimate_parasitics -placement
   }
   utl::report "Bank-facing clocks: $bank_buffers buffers ahead of bank clock pins, $leaf_buffers ahead of leaves"
+  global port_input_window port_input_slack facing_leaf_buffer
+  delay_early_input_port_leaves $port_input_window $port_input_slack $facing_leaf_buffer
   global build_dir
   write_bank_budget_constraints $build_dir/4_cts.budgets.sdc
   source $build_dir/4_cts.budgets.sdc
+}
+
+# Input port registers at the mean
+# The input delays count from the latest arrival at the top's mean register, and a port register
+# captures at its earliest, so a register clocked before the mean loses its offset and the derates on
+# top of it. On budget-1, tx_ready reached the transmit skid registers, clocked about 35 ps before the
+# mean on the routed tree (25 ps at most on the placed one), with 94 ps between launch and capture
+# clock, and missed setup by 91.1 ps at sign-off. Each leaf that drives a register whose setup slack
+# from an input port is under the limit is brought within the window before the mean of the top's
+# registers, by chains of small buffers, as long as its latest register stays inside the port window
+# after the mean. The other port registers keep the port window.
+set port_input_window 5
+set port_input_slack 100
+proc delay_early_input_port_leaves {window slack_limit master} {
+  global facing_banks facing_leaf_step facing_rounds port_window
+  set registers {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max [expr {$slack_limit * 1e-12}] -from [all_inputs -no_clocks]] {
+    if {![$end is_path_delay] && [$end is_check] && [$end target_clk_path] ne "NULL"
+        && [get_name [$end target_clk]] eq "clk"} {
+      dict set registers [file dirname [get_full_name [[$end target_clk_path] pin]]] 1
+    }
+  }
+  set step $facing_leaf_step
+  set previous {}
+  set buffers 0
+  for {set round 0} {$round < $facing_rounds} {incr round} {
+    set arrivals [lindex [facing_arrivals [facing_bank_mean SS]] 0]
+    set top {}
+    dict for {name time} $arrivals {
+      if {$name ni $facing_banks} {
+        lappend top $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+    set leaves {}
+    foreach leaf [clock_leaf_nets] {
+      lassign $leaf net driver input port gate
+      set times {}
+      set all {}
+      foreach iterm [$net getITerms] {
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        if {![is_register_clock $iterm] || ![dict exists $arrivals $name]} continue
+        lappend all [expr {[dict get $arrivals $name] - $mean}]
+        if {[dict exists $registers $name]} {
+          lappend times [lindex $all end]
+        }
+      }
+      if {[llength $times]} {
+        dict set leaves [$net getName] [list $input [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$all]]
+      }
+    }
+    dict for {net record} $previous {
+      lassign $record count before
+      if {[dict exists $leaves $net]} {
+        set step [expr {max($step, ([lindex [dict get $leaves $net] 1] - $before) / $count)}]
+      }
+    }
+    set previous {}
+    set delayed 0
+    set held 0
+    set worst 0
+    dict for {net record} $leaves {
+      lassign $record input low high
+      set worst [expr {min($worst, $low)}]
+      if {$low >= -$window} continue
+      set count [expr {int(ceil((-$window - $low) / $step))}]
+      while {$count > 0 && $high + $count * $step > $port_window} {
+        incr count -1
+      }
+      if {!$count} {
+        incr held
+        continue
+      }
+      facing_delay $input $master $count clkdelay_input
+      incr buffers $count
+      dict set previous $net [list $count $low]
+      incr delayed
+    }
+    utl::report [format "Input port leaves, round %d: %d registers under %d ps of slack on %d leaves, earliest %+.1f ps from the mean %.1f, step %.1f ps, %d delayed, %d held" \
+      $round [dict size $registers] $slack_limit [dict size $leaves] $worst $mean $step $delayed $held]
+    if {!$delayed} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $buffers
 }
 
 # Bank budgets as path constraints of the flow
@@ -372,6 +472,61 @@ proc facing_pin_time {pin side kind corner} {
   return [tcl::mathfunc::$pick {*}$found]
 }
 
+# The bank budget check reads an input's hold budget on the top's side of the boundary net, at its
+# driver, since OpenSTA keeps no timing at the bank's pin once it is flat. On budget-1 the one miss was
+# there: scan_in[0] of u_bank3, -3.5 ps at the port buffer that drives a 52 ps boundary net, +48.3 ps
+# at the bank's pin, where the flow's constraint stood. A constraint on the driver itself would end the
+# paths there (OpenSTA breaks them at an internal -to pin, so the bank pin would lose its setup and hold),
+# so the hold budget at the bank pin gets the boundary net's own delay on top: the earliest arrival at
+# the pin less that at the driver's output, at FF. It is measured on the tree's estimates when the file
+# is written, and again on the extracted wires by the routed repair round (refresh_boundary_wires). A
+# hold buffer that repair puts ahead of the pin becomes the net's driver, so it counts at the check.
+proc facing_boundary_wire {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0.0
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[$driver getInst] isBlock]} {
+    return 0.0
+  }
+  set name [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+  set at_pin [facing_pin_time $pin min arrival FF]
+  set at_driver [facing_pin_time [get_pins $name] min arrival FF]
+  if {$at_pin eq "" || $at_driver eq ""} {
+    return 0.0
+  }
+  return [expr {max(0.0, $at_pin - $at_driver)}]
+}
+
+proc refresh_boundary_wires {file} {
+  set channel [open $file]
+  set count 0
+  set moved 0
+  set worst 0.0
+  # every wire is measured before the first constraint changes, which leaves the arrivals to be found again
+  set values {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^set_min_delay (\S+) -to \[get_pins \{(.*)\}\] ;# hold budget (\S+) \+ boundary wire (\S+)$} $line -> value name base wire]} continue
+    set now [facing_boundary_wire [get_pins $name]]
+    lappend values $name [expr {$base + $now}]
+    incr count
+    if {abs($now - $wire) > 1.0} {
+      incr moved
+    }
+    set worst [expr {max($worst, $now)}]
+  }
+  close $channel
+  if {!$count} {
+    utl::error FLW 42 "$file holds no hold budget of a bank input"
+  }
+  foreach {name value} $values {
+    set_min_delay [format %.1f $value] -to [get_pins $name]
+  }
+  utl::report [format "Bank hold budgets: boundary wires measured again on %d input pins, %d moved by more than 1 ps, longest %.1f ps" $count $moved $worst]
+}
+
 proc write_bank_budget_constraints {file} {
   global facing_banks
   set period [expr {[get_property [get_clocks clk] period]}]
@@ -383,6 +538,7 @@ proc write_bank_budget_constraints {file} {
   puts $channel "# bank port budgets of constraints/sdiv_bank.budgets.csv as path constraints of the flow (ps)"
   set count 0
   set skipped {}
+  set inputs {}
   foreach bank $facing_banks {
     set clock_pin [get_pins $bank/clk]
     set sides [facing_clock_sides $clock_pin]
@@ -407,8 +563,12 @@ proc write_bank_budget_constraints {file} {
           }
           set late [expr {[dict get $mid SS] + [dict get $means SS] + $max_budget + $period - $required}]
           set early [expr {[dict get $mid FF] + [dict get $means FF] + $min_budget - $hold_required}]
+          set wire [facing_boundary_wire $pin]
+          lappend inputs [list $name $late $early $wire \
+            [expr {[dict get $mid SS] + [dict get $means SS] + $max_budget}] \
+            [expr {[dict get $mid FF] + [dict get $means FF] + $min_budget + $wire}]]
           puts $channel [format "set_max_delay %.1f -to \[get_pins {%s}\]" $late $name]
-          puts $channel [format "set_min_delay %.1f -to \[get_pins {%s}\]" $early $name]
+          puts $channel [format "set_min_delay %.1f -to \[get_pins {%s}\]" [expr {$early + $wire}] $name]
         } else {
           set arrival [facing_pin_time $pin max arrival SS]
           set early_arrival [facing_pin_time $pin min arrival FF]
@@ -426,6 +586,51 @@ proc write_bank_budget_constraints {file} {
     }
   }
   close $channel
+
+  # The required time that a path constraint gives at a bank pin is not the one that its value was
+  # counted from: on budget-2, the hold constraint on scan_in[0] of u_bank3 read 27.5 ps under the
+  # budget's bound at the pin. Each input's constraints are read back at its pin and moved by what they
+  # miss, so that the required times at the pin are the budget's: the latest arrival at SS and the
+  # earliest at FF, the boundary net's delay on top of the latter (facing_boundary_wire).
+  source $file
+  sta::find_requireds
+  set shifts {max {} min {}}
+  set rows {}
+  foreach input $inputs {
+    lassign $input name late early wire bound_max bound_min
+    set pin [get_pins $name]
+    set required [facing_pin_time $pin max required SS]
+    set hold_required [facing_pin_time $pin min required FF]
+    if {$required eq "" || $hold_required eq ""} {
+      utl::error FLW 43 "$name: no required time under its budget constraints"
+    }
+    dict lappend shifts max [expr {$bound_max - $required}]
+    dict lappend shifts min [expr {$bound_min - $hold_required}]
+    lappend rows [list $name [expr {$late + $bound_max - $required}] [expr {$early + $bound_min - $hold_required}] $wire]
+  }
+  set channel [open $file]
+  set outputs [lsearch -all -inline -regexp [split [read $channel] \n] {^set_(max|min)_delay \S+ -from }]
+  close $channel
+  set channel [open $file w]
+  puts $channel "# made by flow/sdiv_engine/clock.tcl (write_bank_budget_constraints) on the balanced tree:"
+  puts $channel "# bank port budgets of constraints/sdiv_bank.budgets.csv as path constraints of the flow (ps)"
+  foreach row $rows {
+    lassign $row name late base wire
+    puts $channel [format "set_max_delay %.1f -to \[get_pins {%s}\]" $late $name]
+    puts $channel [format "set_min_delay %.1f -to \[get_pins {%s}\] ;# hold budget %.1f + boundary wire %.1f" \
+      [expr {$base + $wire}] $name $base $wire]
+  }
+  foreach line $outputs {
+    puts $channel $line
+  }
+  close $channel
+  foreach side {max min} {
+    set values [dict get $shifts $side]
+    if {[llength $values]} {
+      utl::report [format "Bank budgets, inputs at %s: constraints moved by %+.1f to %+.1f ps to the budget's bound at the pin" \
+        [dict get {max SS min FF} $side] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
   utl::report "Bank budgets as flow constraints: $count pins, [llength $skipped] untimed left out[expr {[llength $skipped] ? ": [lrange $skipped 0 7]" : ""}]"
 }
 

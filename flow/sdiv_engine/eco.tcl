@@ -3,6 +3,10 @@
 # The port budgets count from the mean clock arrival, which reads right only once the SPEF is in.
 read_flow_constraints
 source $flow_dir/$block_name/place.tcl
+# The bank hold budgets take the boundary nets' extracted delays (flow/sdiv_engine/clock.tcl).
+if {[file exists $build_dir/4_cts.budgets.sdc]} {
+  refresh_boundary_wires $build_dir/4_cts.budgets.sdc
+}
 
 # The reroute that follows moves slews and slacks by up to 14 ps (route-4 left 3 pins 2 to 10 ps over
 # the 320 ps limit and one path 3.8 ps short after a round at 10% and 10 ps), hence the wider margins.

@@ -7,6 +7,10 @@
 # fanout limit of placement (24 loads, which sign-off does not ask) made repair_design put a BUFx2
 # ahead of 24 of its loads, which took it to -94.9 ps. Here the round keeps no fanout limit, and it
 # repairs setup too.
+# On budget-2, setup repair here took that path to +11.2 ps, but a buffer that it cloned to drive 5 of
+# the select net's loads, at the far end of the routed net, took 99.3 ps once routed and extracted
+# (-38.7 ps): a net that the round changes is estimated, not extracted. Setup repair here only resizes
+# cells and swaps pins, which leave the routed nets as they are.
 set_max_fanout 10000 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
