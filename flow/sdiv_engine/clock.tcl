@@ -487,7 +487,14 @@ proc facing_boundary_wire {pin} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return 0.0
   }
-  set driver [net_driver $net]
+  # flow/lib/clock.tcl (net_driver) is not read by the routed rounds
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+      break
+    }
+  }
   if {$driver eq "NULL" || [[$driver getInst] isBlock]} {
     return 0.0
   }
@@ -495,7 +502,7 @@ proc facing_boundary_wire {pin} {
   set at_pin [facing_pin_time $pin min arrival FF]
   set at_driver [facing_pin_time [get_pins $name] min arrival FF]
   if {$at_pin eq "" || $at_driver eq ""} {
-    return 0.0
+    utl::error FLW 45 "[get_full_name $pin]: no arrival at FF at the pin or at its driver $name"
   }
   return [expr {max(0.0, $at_pin - $at_driver)}]
 }
@@ -506,6 +513,8 @@ proc refresh_boundary_wires {file} {
   set moved 0
   set worst 0.0
   # every wire is measured before the first constraint changes, which leaves the arrivals to be found again
+  sta::worst_slack_cmd max
+  sta::find_requireds
   set values {}
   foreach line [split [read $channel] \n] {
     if {![regexp {^set_min_delay (\S+) -to \[get_pins \{(.*)\}\] ;# hold budget (\S+) \+ boundary wire (\S+)$} $line -> value name base wire]} continue
@@ -587,11 +596,11 @@ proc write_bank_budget_constraints {file} {
   }
   close $channel
 
-  # The required time that a path constraint gives at a bank pin is not the one that its value was
-  # counted from: on budget-2, the hold constraint on scan_in[0] of u_bank3 read 27.5 ps under the
-  # budget's bound at the pin. Each input's constraints are read back at its pin and moved by what they
-  # miss, so that the required times at the pin are the budget's: the latest arrival at SS and the
-  # earliest at FF, the boundary net's delay on top of the latter (facing_boundary_wire).
+  # The values are counted from the pin's own required time before any budget constraint is in. Each
+  # input's constraints are read back at its pin and moved by what they miss, so that the required
+  # times at the pin are the budget's bounds (the latest arrival at SS, the earliest at FF with the
+  # boundary net's delay on top, facing_boundary_wire) however the timer counts a path constraint's
+  # required time, and also in a session that has other budget constraints in already.
   source $file
   sta::find_requireds
   set shifts {max {} min {}}
