@@ -114,11 +114,14 @@ eco: route
 	  $(COMMON) $(LIB)/run_eco.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/eco.tcl $(SDC) $(BLOCK_VIEWS),\
 	  $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_eco.tcl)
 
-# Touch-up round on the extraction of the repaired database, with the edits in flow/BLOCK/touch.tcl
+# Touch-up round on the extraction of the repaired database, with the edits in flow/BLOCK/touch.tcl, timed
+# at the three corners of sign-off (the input and output delays count from the register nearest the mean
+# at every corner that the session holds)
 touch: eco
 	$(call stage,5_touch,$(BUILD_DIR)/5_touch.odb,$(BUILD_DIR)/5_eco.odb \
 	  $(COMMON) $(LIB)/extract.tcl $(LIB)/run_touch.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/touch.tcl $(SDC) $(BLOCK_VIEWS),\
-	  STAGE=5_eco timeout 1h $(OPENROAD) $(LIB)/extract.tcl && $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_touch.tcl)
+	  STAGE=5_eco timeout 1h $(OPENROAD) $(LIB)/extract.tcl && \
+	  CORNERS="SS TT FF" $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_touch.tcl)
 
 # Final database, DEF, netlist and SPEF, then timing of each mode at SS, TT and FF and the worst clock
 # slew at each corner
