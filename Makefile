@@ -115,8 +115,8 @@ eco: route
 	  $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_eco.tcl)
 
 # Touch-up round on the extraction of the repaired database, with the edits in flow/BLOCK/touch.tcl, timed
-# at the three corners of sign-off (the input and output delays count from the register nearest the mean
-# at every corner that the session holds)
+# at the three corners of sign-off and of the final report (the input and output delays count from the
+# register nearest the mean at every corner that the session holds)
 touch: eco
 	$(call stage,5_touch,$(BUILD_DIR)/5_touch.odb,$(BUILD_DIR)/5_eco.odb \
 	  $(COMMON) $(LIB)/extract.tcl $(LIB)/run_touch.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/touch.tcl $(SDC) $(BLOCK_VIEWS),\

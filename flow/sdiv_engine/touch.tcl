@@ -11,10 +11,13 @@
 # the select net's loads, at the far end of the routed net, took 99.3 ps once routed and extracted
 # (-38.7 ps): a net that the round changes is estimated, not extracted. Setup repair here only resizes
 # cells and swaps pins, which leave the routed nets as they are.
-# The round is timed at SS, TT and FF, as sign-off is (Makefile): the port delays count from the
-# register nearest the mean clock arrival at every corner of the session, and with SS and FF alone that
-# register was another one. On clean-4's preview, the round read +10.5 ps on tx_ready into the skid
-# registers, and sign-off's three corners put the launch 18.4 ps later: -7.9 ps.
+# The port delays count from the register nearest the mean clock arrival at every corner of the
+# session, chosen when the constraints are read, and the stage reads them before its SPEF. On the
+# preview of clean-4, the round so read +10.5 ps as its worst setup slack and found nothing to repair,
+# where the final report, which reads the SPEF first, put the launch of tx_ready 18.4 ps later: -7.9 ps
+# into the skid registers. The round reads the constraints again on its extraction, at the three
+# corners of sign-off (Makefile), as the routed repair round does.
+read_flow_constraints
 set_max_fanout 10000 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
