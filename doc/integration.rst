@@ -302,3 +302,15 @@ meets its setup budget at SS (worst +0.9 ps, ``rd_data[66]`` of ``u_bank1``),
 and one pin misses its hold budget at FF: ``scan_in[0]`` of ``u_bank3``,
 -3.3 ps read on the top's side of its 52 ps boundary net. Neither budget-1 nor
 budget-2 is signed off: the top misses setup at SS on ``tx_ready``.
+
+Since then (``runs/clean-4.rst``) the hold bound of each input also carries
+the delay of its boundary net at FF, since the check reads hold at the net's
+driver: it is measured on the tree's estimates when the constraints are
+written and again on the extracted wires by the routed repair round. The
+input port registers whose setup slack from a port is short are clocked
+within 5 ps before the top's mean, hold repair keeps the setup margin, and
+the touch-up round reads the port constraints after its extraction. On
+touch-2 (d7c4bcb) every pin of every copy meets its budget: worst +3.8 ps at
+SS and +3.2 ps at FF, both on ``tbl_done`` of ``u_bank3``, and ``scan_in[0]``
+of ``u_bank3`` has +18.4 ps at FF (``runs/bank_budgets.txt``); both levels
+give SIGNOFF PASS on that build.

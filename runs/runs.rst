@@ -190,3 +190,21 @@ The record of each run is the ``.rst`` file of its name.
      - +6.9 (FF, sign-off)
      - 0
      - 0 / 82,782
+   * - clean-4
+     - both levels
+     - 8039a4c
+     - make signoff from a clean checkout: bank SIGNOFF PASS (byte for byte clean-3's bank); top stopped in its touch-up round after 3 h 17 min, once its preview (the same files through the routed repair round) read -7.9 ps at SS on tx_ready in the flow's final report; bank budgets pass on the preview
+     - -7.9 (flow, preview)
+     - -60.4 (preview)
+     - +8.3 (FF, preview)
+     - 0
+     - 0 / 82,782
+   * - touch-2
+     - sdiv_engine
+     - d7c4bcb
+     - clean-4's routed repair round, touch-up round reading its constraints after its SPEF, at three corners; then make signoff's steps by hand: SIGNOFF PASS at both levels, flat timing, the bank budgets and every own check pass
+     - bank +34.9, top +9.7, flat +9.7 (sign-off)
+     - 0
+     - bank +10.7, top +8.3, flat +8.3 (FF, sign-off)
+     - 0
+     - 0 / 82,782
