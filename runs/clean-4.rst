@@ -18,8 +18,8 @@ The flow changes
 - 25b3b78 and 8039a4c, the bank hold budgets: the bank budget check reads an
   input's hold budget at the driver of its boundary net, while the flow's
   constraint stood on the bank pin. A constraint on the driver itself ends the
-  paths there in OpenSTA (tried: the bank pins then had no setup or hold path
-  at all), so the hold bound at the bank pin now carries the boundary net's
+  paths there in OpenSTA (tried on budget-1's databases: the two bank pins
+  read then had no setup or hold path left), so the hold bound at the bank pin now carries the boundary net's
   own delay at FF, measured on the tree's estimates when the constraints are
   written (up to 104.5 ps, on the scan inputs of the banks) and again on the
   extracted wires by the routed repair round (up to 51.4 ps on clean-4). Each
@@ -37,8 +37,8 @@ The flow changes
 Judged at the tree
 ------------------
 
-The tree (``4_cts.odb``, 8 threads, from budget-1's placement, which the
-clean build reproduced byte for byte) was judged as before, by the bank budget
+The tree (``4_cts.odb``, 8 threads, from budget-1's placement; the clean
+build's tree report and global route came out the same) was judged as before, by the bank budget
 check on ``write_verilog`` and ``estimate_parasitics -placement``, on a trial
 that lacked only the read-back of the constraints (whose tree report and hold
 buffer counts are those of clean-4). It
@@ -46,8 +46,9 @@ read 1 miss at SS (``tbl_done`` of ``u_bank3``, -2.6 ps, as on budget-1's
 tree) and none at FF (worst +4.6 ps, ``scan_in[0]`` of ``u_bank3``). After
 the tree and its repair the flow read +11.9 ps of setup and +2.8 ps of hold
 (budget-1: +9.8 and +9.6), with 1,107 and 971 hold buffers in the two hold
-rounds against 1,120 and 923; hold repair left some paths under its 10 ps
-margin where the setup margin stopped it. After global route and its repair:
+rounds against 1,120 and 923; hold repair reported paths left under its
+10 ps margin (RSZ-0064, +2.8 ps at worst), which it had not on budget-1's
+tree; the setup margin that it now keeps is the likely cause, not traced. After global route and its repair:
 setup +7.7 ps and hold +3.0 ps (budget-1: -19.8 and +7.8).
 
 clean-4: make signoff from a clean checkout of 8039a4c
@@ -90,7 +91,9 @@ So clean-4 was stopped at 20:38, in its touch-up round, after 3 hours 17
 minutes; its route and routed repair round had been checked to be the
 preview's files. The skid's capture clock came 13 ps later than on budget-2
 and no hold buffer stood on ``tx_ready``, but the path still missed: the
-round before it had repaired it on a view that put the launch too early.
+routed repair round took it to +25.3 ps on its estimates, its route took that
+back, and the touch-up round then read the path on a view that put the launch
+18.4 ps early (below), so it repaired nothing.
 
 Why the touch-up round read the port paths 18 ps kinder than sign-off
 ---------------------------------------------------------------------
@@ -115,8 +118,8 @@ its SPEF is in, and keeps the three corners, which are those of sign-off.
 touch-2: the touch-up round again
 ---------------------------------
 
-A fresh clone of d7c4bcb took clean-4's ``build/`` (bank, and the top up to
-its routed repair round). ``make gds views report BLOCK=sdiv_engine`` found
+A fresh clone (made at 267c478 and brought to d7c4bcb after the trial above)
+took clean-4's ``build/`` (bank, and the top up to its routed repair round). ``make gds views report BLOCK=sdiv_engine`` found
 every stage up to the routed repair round up to date by its input hashes and
 ran the touch-up round and all after it (8 threads, 20:53 to 21:47 UTC). The
 steps of ``make signoff`` were then run by hand in that clone, the long ones
