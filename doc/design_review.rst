@@ -100,8 +100,8 @@ First review
        registers, so insertion delay is outside them. The integration notes
        give the insertion delay.
      - sign-off ``slack`` and ``clocks`` (port skew) at the top. In
-       clean-3, the build of release 1.0, both pass (setup +10.0 ps, port
-       skew 40.6 ps at SS against 50 ps).
+       clean-5, the build of release 1.1, both pass (setup +9.7 ps, port
+       skew 39.5 ps at SS against 50 ps).
    * - R9
      - The bank's unit estimates add up to 15,700 cells, 29% under the
        planned 22,000, so an outline from the plan's area would start below

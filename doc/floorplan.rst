@@ -197,7 +197,7 @@ route-4 on):
 
 On the placed database of route-3 this grid read 0.57% on VDD and 0.56% on VSS
 (``runs/grid-1.rst``), and sign-off of the routed route-4 read the same;
-sign-off of clean-3, the build of release 1.0, read 0.57% (the IR-split check adds the bank's 0.32% for 0.89%). These are estimates, since the SRAMs' power is the specification's
+sign-off of clean-5, the build of release 1.1, read 0.57% (the IR-split check adds the bank's 0.32% for 0.89%). These are estimates, since the SRAMs' power is the specification's
 figure.
 
 The SoC's flip-chip bumps are on a 50 um array, with one VDD and one VSS bump
@@ -245,24 +245,25 @@ below, taken from the level's own reports.
 Layout pictures
 ---------------
 
-.. figure:: ../runs/clean-3_sdiv_engine.png
+.. figure:: ../runs/clean-5_sdiv_engine.png
    :width: 250
 
-   The top, run clean-3, metal M2 to M7: the four bank copies at the west and
+   The top, run clean-5, metal M2 to M7: the four bank copies at the west and
    east edges under their dense M7 straps, and the spine between them.
 
 .. figure:: ../runs/clean-3_sdiv_bank.png
    :width: 250
 
    The bank, run clean-3: the two SRAM columns, the logic channel between
-   them and the port strip along the east edge.
+   them and the port strip along the east edge. The bank of clean-5 is the
+   same database.
 
 Measured figures
 ----------------
 
 The tables below are written by ``scripts/floorplan_record.sh`` from the
-routed databases of clean-3, the build of release 1.0 (``make floorplan-record
-RUN=clean-3`` in that build). The bank of clean-3 has the outline of route-2,
+routed databases of clean-5, the build of release 1.1 (``make floorplan-record
+RUN=clean-5`` in that build). The bank of clean-5 is that of clean-3 and has the outline of route-2,
 and 22 of its M6 pins moved by up to 0.9 um to clear the M6 straps.
 
 .. include:: floorplan_generated.rst

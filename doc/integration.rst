@@ -103,18 +103,18 @@ Clocks and resets
      - 1.0 ns, 10 ns
      - 6,536 in the spine
      - 534 ps
-     - 408 ps
-     - 336 ps
+     - 407 ps
+     - 335 ps
    * - ``hclk``
      - 2.5 ns, 10 ns
      - 177 in the AHB slave and its side of the crossing
      - 112 ps
-     - 83 ps
-     - 67 ps
+     - 84 ps
+     - 68 ps
 
 The insertion delays are the mean arrival at the spine's register clock pins,
 from the clock port, on the routed top with extracted parasitics (run
-clean-3, the build of release 1.0). The banks' registers are balanced to them through the banks' own
+clean-5, the build of release 1.1). The banks' registers are balanced to them through the banks' own
 trees. The two clocks are asynchronous and every crossing is inside the block.
 ``rst_n`` is asynchronous and must be held low for at least 16 ``clk`` cycles,
 ``hresetn`` is synchronous to ``hclk`` and must be held low for at least 4
@@ -313,4 +313,5 @@ the touch-up round reads the port constraints after its extraction. On
 touch-2 (d7c4bcb) every pin of every copy meets its budget: worst +3.8 ps at
 SS and +3.2 ps at FF, both on ``tbl_done`` of ``u_bank3``, and ``scan_in[0]``
 of ``u_bank3`` has +18.4 ps at FF (``runs/bank_budgets.txt``); both levels
-give SIGNOFF PASS on that build.
+give SIGNOFF PASS on that build. clean-5, the clean build of release 1.1,
+gives the same figures from the same files.

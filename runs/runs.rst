@@ -208,3 +208,12 @@ The record of each run is the ``.rst`` file of its name.
      - bank +10.7, top +8.3, flat +8.3 (FF, sign-off)
      - 0
      - 0 / 82,782
+   * - clean-5
+     - both levels
+     - 9ee64c7
+     - make signoff from a clean checkout (release 1.1): SIGNED OFF, SIGNOFF PASS at both levels, also with --release; flat timing, the bank budgets and every own check pass; every database of both levels is the file of touch-2 and clean-4's bank; 5 h 14 min
+     - bank +34.9, top +9.7, flat +9.7 (sign-off)
+     - 0
+     - bank +10.7, top +8.3, flat +8.3 (FF, sign-off)
+     - 0
+     - bank 0 / 15,137; top 0 / 82,782

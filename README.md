@@ -10,45 +10,29 @@ vertical spine of crossbars, stations, index generator, egress reader,
 transmit mapper and AHB-Lite slave) with four copies of the hardened bank
 partition `sdiv_bank`, each with two division lanes and ten SRAMs.
 
-![routed engine with its four banks, run touch-2](runs/touch-2_sdiv_engine.png)
+![routed engine with its four banks, run clean-5](runs/clean-5_sdiv_engine.png)
 
-**Release 1.0.** Both levels give SIGNOFF PASS in one clean build, clean-3
-(`make signoff` in a fresh clone of commit 0596898, `runs/clean-3.rst`):
-`sdiv_bank` with 28 checks passed and `sdiv_engine`, with its four hardened
-banks, with 29 passed (the rest not applicable). `signoff run --release`
-gives SIGNOFF PASS at both levels on that build (`runs/release-1.0.txt`). The RTL, constraints, flow
-and sign-off configuration of the release are those of commit 0596898; the
-commits since then add records and documents, mend the flat timing script and
-change the top's clock tree and repair (below).
+**Release 1.1.** The design is signed off. `make signoff` in a fresh clone of
+commit 9ee64c7 (clean-5, `runs/clean-5.rst`) built both levels from their RTL
+to GDS and the hand-off views and ended SIGNED OFF after 5 hours 14 minutes:
+`sdiv_bank` gives SIGNOFF PASS with 28 checks passed and `sdiv_engine`, with
+its four hardened banks, with 29 (the rest not applicable), flat timing
+passes in both modes at SS and FF, and every own check passes on the routed
+netlists, the bank port budgets too. `signoff run --release` gives SIGNOFF
+PASS at both levels on that build (`runs/release-1.1.txt`). The RTL,
+constraints, flow and sign-off configuration of the release are those of
+commit 9ee64c7, whose flow is that of d7c4bcb.
 
-One own check misses on that build, so `make signoff` ended NOT SIGNED OFF:
-the bank port budgets (`scripts/check_bank_budgets.sh`). The budgets per port
-group were drawn from route-4's top, and the top built on the bank made to
-them reached 12 bank pins later than their budgets at SS (worst by 34.4 ps,
-`sym_addr[1]` of `u_bank3`), and 97 pins missed their hold budgets at FF
-(worst by 41.9 ps, `tbl_done` of `u_bank2`), because the top's station
-registers were clocked up to 93 ps after the banks they face. Flat timing of
-the same build, with both levels' extracted parasitics, passes in both modes
-at SS and FF, so the paths work as built; the partition contract between the
-levels is what is not held.
-
-**Since release 1.0** the top's flow brings the stations to their banks' mean
-clock after the tree, holds every bank pin to its budget by path constraints
-of its own (the hold bound carrying the boundary net's delay), brings the
-input port registers to the mean clock, and repairs setup in its touch-up
-round on the constraints read after its extraction (commits b5ff46a to
-d7c4bcb; `runs/budget-1.rst`, `runs/clean-4.rst`). **touch-2** (d7c4bcb) is the
-first build of the design that every sign-off item passes: both levels give
-SIGNOFF PASS (bank 28 checks, top 29 with its four hardened banks, the rest
-not applicable), flat timing passes in both modes at SS and FF, and every own
-check passes on the routed netlists, the bank port budgets too (worst +3.8 ps
-at SS and +3.2 ps at FF, `tbl_done` of `u_bank3`; `runs/bank_budgets.txt`).
-touch-2 is not a clean build: `make signoff` in a fresh clone of 8039a4c
-(clean-4) built the bank and the top's stages up to the routed repair round;
-at d7c4bcb the Makefile found those stages current by their input hashes and
-built the top's touch-up round and all after it on them, and the steps of
-`make signoff` were then run one by one. No clean build of d7c4bcb has been
-run, and release 1.0 (clean-3) remains the release.
+Release 1.0 (clean-3, commit 0596898, `runs/clean-3.rst`) gave SIGNOFF PASS
+at both levels but missed the bank port budgets at the top (12 pins at SS,
+worst by 34.4 ps, and 97 at FF, worst by 41.9 ps), because the top's station
+registers were clocked up to 93 ps after the banks they face. Since then the
+top's flow brings the stations to their banks' mean clock after the tree,
+holds every bank pin to its budget by path constraints of its own (the hold
+bound carrying the boundary net's delay), brings the input port registers to
+the mean clock, and repairs setup in its touch-up round on the constraints
+read after its extraction (commits b5ff46a to d7c4bcb; `runs/budget-1.rst`,
+`runs/clean-4.rst`). The bank is unchanged, byte for byte.
 
 The RTL is frozen, and later RTL changes need a reason from a report, a
 review or a failing test. The die is 206.604 x 402.840 um (83,228 um2), and
@@ -57,31 +41,30 @@ starting utilization).
 
 ## Targets and results
 
-Every figure is from touch-2 (flow of commit d7c4bcb, bank of clean-4, byte
-for byte that of clean-3) unless the row says otherwise. Figures on paths through the SRAMs, and power and IR drop, rest on
+Every figure is from clean-5 (commit 9ee64c7), the build of release 1.1. Figures on paths through the SRAMs, and power and IR drop, rest on
 the SRAMs' typical-only views and the specification's SRAM power, and are
 estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock | 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack at sign-off: bank +34.9 ps, top +9.7 ps; flat +9.7 ps | touch-2, d7c4bcb (bank: clean-4, 8039a4c) |
-| hold at SS and FF | no negative slack | bank +10.7 ps (FF); top +8.3 ps (FF); flat +24.4 ps (SS), +8.3 ps (FF, both modes; +12.4 ps on paths inside the banks and +21.0 ps on paths across their boundary) | touch-2, d7c4bcb |
-| sustained throughput | 8 bins per cycle | 8.000 | sign-off bench `workload`, clean-3 |
-| egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | sign-off bench `workload`, clean-3 |
-| bank size | about 22,000 cells as placed | 19,781 routed (planned size corrected to 17,000 before the trees) | clean-3 |
-| spine size | about 16,000 cells as placed | 28,467 routed (planned size corrected to 23,000 before the trees) | touch-2 |
-| engine size | about 104,000 cells and 40 SRAMs | 107,591 cells (28,467 and 4 x 19,781) and 40 SRAMs | touch-2 |
-| bank utilization | 56% starting | 55.98% | floorplan check, clean-3 |
-| partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, clean-3 |
-| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; met on touch-2: every pin at SS (worst +3.8 ps) and at FF (worst +3.2 ps, both `tbl_done` of `u_bank3`); missed on clean-3, the build of release 1.0: 12 pins at SS (worst -34.4 ps), 97 at FF (worst -41.9 ps) | `scripts/check_bank_budgets.sh`, touch-2 and clean-3 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, clean-3 |
-| routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | clean-3 |
-| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57%, fed at 32 modelled bumps a rail; 0.89% for both levels (estimates) | touch-2 (bank: clean-4) |
-| clock pin slew | 60 ps at TT | 49.3 ps at sign-off; own measure at register clock pins 59.8 (SS), 49.3 (TT), 45.7 ps (FF), and 35.1, 24.5 and 19.0 ps at the banks' `clk` pins | touch-2, `reports/clock_slew.rpt` |
-| port register skew | 50 ps from the mean at SS | 39.5 ps at sign-off; own measure of the clock arrival at SS: north group 520.4 to 536.3 ps, south group 515.4 to 573.5 ps, around the registers' mean of 534.1 ps | touch-2 |
-| RTL coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, clean-3 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20; bank 29 of 30 (3 more proved equivalent) and 20 of 20, 28 of 30 by the bench alone | sign-off mutants, clean-3 |
-| scan | full scan, chains per clock | 14,077 scan flops on 12 chains (8 through the banks), all shifted in simulation of the routed netlists | `scripts/check_scan_shift.sh`, clean-3 |
+| main clock | 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack at sign-off: bank +34.9 ps, top +9.7 ps; flat +9.7 ps | clean-5 |
+| hold at SS and FF | no negative slack | bank +10.7 ps (FF); top +8.3 ps (FF); flat +24.4 ps (SS), +8.3 ps (FF, both modes; +12.4 ps on paths inside the banks and +21.0 ps on paths across their boundary) | clean-5 |
+| sustained throughput | 8 bins per cycle | 8.000 | sign-off bench `workload`, clean-5 |
+| egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | sign-off bench `workload`, clean-5 |
+| bank size | about 22,000 cells as placed | 19,781 routed (planned size corrected to 17,000 before the trees) | clean-5 |
+| spine size | about 16,000 cells as placed | 28,467 routed (planned size corrected to 23,000 before the trees) | clean-5 |
+| engine size | about 104,000 cells and 40 SRAMs | 107,591 cells (28,467 and 4 x 19,781) and 40 SRAMs | clean-5 |
+| bank utilization | 56% starting | 55.98% | floorplan check, clean-5 |
+| partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, clean-5 |
+| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; met on clean-5: every pin at SS (worst +3.8 ps) and at FF (worst +3.2 ps, both `tbl_done` of `u_bank3`); missed on clean-3, the build of release 1.0: 12 pins at SS (worst -34.4 ps), 97 at FF (worst -41.9 ps) | `scripts/check_bank_budgets.sh`, clean-5 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, clean-5 |
+| routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | clean-5 |
+| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57%, fed at 32 modelled bumps a rail; 0.89% for both levels (estimates) | clean-5 |
+| clock pin slew | 60 ps at TT | 49.3 ps at sign-off; own measure at register clock pins 59.8 (SS), 49.3 (TT), 45.7 ps (FF), and 35.1, 24.5 and 19.0 ps at the banks' `clk` pins | clean-5, `reports/clock_slew.rpt` |
+| port register skew | 50 ps from the mean at SS | 39.5 ps at sign-off; own measure of the clock arrival at SS: north group 520.4 to 536.3 ps, south group 515.4 to 573.5 ps, around the registers' mean of 534.1 ps | clean-5 |
+| RTL coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, clean-5 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20; bank 29 of 30 (3 more proved equivalent) and 20 of 20, 28 of 30 by the bench alone | sign-off mutants, clean-5 |
+| scan | full scan, chains per clock | 14,077 scan flops on 12 chains (8 through the banks), all shifted in simulation of the routed netlists | `scripts/check_scan_shift.sh`, clean-5 |
 
 ## Using the repository
 
@@ -106,14 +89,10 @@ checks on the routed netlists: the pin order of the bank copies, flat timing
 (`scripts/flat_timing.sh`), the bank port budgets
 (`scripts/check_bank_budgets.sh`), the scan shift simulation
 (`scripts/check_scan_shift.sh`), the four-state reset simulation, the SLVT
-share, the IR-drop split and the floorplan check. It takes about four hours
+share, the IR-drop split and the floorplan check. It takes about five hours
 on 8 threads and fails unless both levels give SIGNOFF PASS and every own
-check passes. Its last complete run from a clean checkout, clean-3 (0596898), took 4 hours 6 minutes and
-ended NOT SIGNED OFF on the bank budgets alone (`runs/clean-3.rst`). The run
-of clean-4 (8039a4c) was stopped in the top's touch-up round, once a preview
-of the same files had shown the top missing setup by 7.9 ps; touch-2
-(d7c4bcb) redid that round and all after it on clean-4's files, and every
-step of `make signoff`, run one by one, passed (`runs/clean-4.rst`).
+check passes. Its last run from a clean checkout, clean-5 (9ee64c7), took
+5 hours 14 minutes and ended SIGNED OFF (`runs/clean-5.rst`).
 
 The flow runs by stage and level, for example `make place BLOCK=sdiv_bank`
 (stages `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`,
