@@ -129,8 +129,11 @@ module sdiv_engine (
 
   // frame control
   logic        tx_symbol_valid;
-  logic [9:0]  tx_symbol_offset;
+  logic        tx_symbol_first;
+  logic [9:0]  tx_next_offset;
+  logic [9:0]  tx_first_offset;
   logic        tx_symbol_take;
+  logic        tx_symbol_take_first;
   logic        symbol_end;
   logic        rx_continues;
   logic        rx_apply_idle;
@@ -148,21 +151,24 @@ module sdiv_engine (
     .commit_seed       (commit_seed),
     .commit_frame_len  (commit_frame_len),
     .commit_pair_mask  (commit_pair_mask),
-    .tx_symbol_valid   (tx_symbol_valid),
-    .tx_symbol_offset  (tx_symbol_offset),
-    .tx_symbol_take    (tx_symbol_take),
-    .symbol_end        (symbol_end),
-    .rx_active         (rx_active),
-    .rx_continues      (rx_continues),
-    .rx_apply_idle     (rx_apply_idle),
-    .symbol_start      (symbol_start),
-    .rx_offset         (rx_offset),
-    .rx_pair_mask      (rx_pair_mask),
-    .tx_pending        (tx_pending),
-    .frame_idle        (frame_idle),
-    .queue_count       (status_queue),
-    .strobe_waiting    (status_strobe_waiting),
-    .event_strobe_lost (event_strobe_lost)
+    .tx_symbol_valid      (tx_symbol_valid),
+    .tx_symbol_first      (tx_symbol_first),
+    .tx_next_offset       (tx_next_offset),
+    .tx_first_offset      (tx_first_offset),
+    .tx_symbol_take       (tx_symbol_take),
+    .tx_symbol_take_first (tx_symbol_take_first),
+    .symbol_end           (symbol_end),
+    .rx_active            (rx_active),
+    .rx_continues         (rx_continues),
+    .rx_apply_idle        (rx_apply_idle),
+    .symbol_start         (symbol_start),
+    .rx_offset            (rx_offset),
+    .rx_pair_mask         (rx_pair_mask),
+    .tx_pending           (tx_pending),
+    .frame_idle           (frame_idle),
+    .queue_count          (status_queue),
+    .strobe_waiting       (status_strobe_waiting),
+    .event_strobe_lost    (event_strobe_lost)
   );
 
   // ingress
@@ -328,20 +334,23 @@ module sdiv_engine (
   logic             tx_idle;
 
   tx_mapper u_tx_mapper (
-    .clk              (clk),
-    .rst_n            (clk_rst_n),
-    .scan_en          (scan_en),
-    .tx_symbol_valid  (tx_symbol_valid),
-    .tx_symbol_offset (tx_symbol_offset),
-    .tx_symbol_take   (tx_symbol_take),
-    .bank_sym_valid   (bank_sym_valid),
-    .bank_sym_addr    (bank_sym_addr),
-    .bank_sym_data    (bank_sym_data),
-    .tx_valid         (tx_valid),
-    .tx_ready         (tx_ready),
-    .tx_data          (tx_data),
-    .tx_last          (tx_last),
-    .tx_idle          (tx_idle)
+    .clk                  (clk),
+    .rst_n                (clk_rst_n),
+    .scan_en              (scan_en),
+    .tx_symbol_valid      (tx_symbol_valid),
+    .tx_symbol_first      (tx_symbol_first),
+    .tx_next_offset       (tx_next_offset),
+    .tx_first_offset      (tx_first_offset),
+    .tx_symbol_take       (tx_symbol_take),
+    .tx_symbol_take_first (tx_symbol_take_first),
+    .bank_sym_valid       (bank_sym_valid),
+    .bank_sym_addr        (bank_sym_addr),
+    .bank_sym_data        (bank_sym_data),
+    .tx_valid             (tx_valid),
+    .tx_ready             (tx_ready),
+    .tx_data              (tx_data),
+    .tx_last              (tx_last),
+    .tx_idle              (tx_idle)
   );
 
   // status

@@ -9,7 +9,8 @@ set recentre_distance 20
 # The sink clusters keep within 30 um of their buffer, as the clustering diameter asks.
 set leaf_radius 30
 
-# Port registers within 25 ps of the mean arrival at SS, half of sign-off's 50
+# A port leaf whose earliest register arrives more than 25 ps before the mean at SS gets a delay
+# buffer, in up to three rounds. Leaves that arrive late are only counted, not moved.
 set port_clock clk
 set port_window 25
 set port_delay_buffer BUFx4_ASAP7_75t_L

@@ -1,8 +1,9 @@
 // Frame control of the engine. We hold the transmit LFSR and the waiting set, offer the next
 // symbol to tx_mapper, and at every frame switch push the new set into a two-entry queue
-// together with the number of symbols the frame before it sent. The receive side pops the
-// queue when its running frame has sent that many symbols, or at once when it is idle, and
-// otherwise steps its own LFSR at every symbol end reported by ingress_port.
+// together with the number of symbols the frame before it sent. tx_mapper takes a waiting set
+// only once the last beat before it leaves the port, so a later strobe can still replace it.
+// The receive side pops the queue when its running frame has sent that many symbols, or at
+// once when it is idle, and otherwise steps its own LFSR at every symbol end from ingress_port.
 module offset_gen (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,8 +13,11 @@ module offset_gen (
   input  logic [11:0] commit_frame_len,
   input  logic [31:0] commit_pair_mask,
   output logic        tx_symbol_valid,
-  output logic [9:0]  tx_symbol_offset,
+  output logic        tx_symbol_first,
+  output logic [9:0]  tx_next_offset,
+  output logic [9:0]  tx_first_offset,
   input  logic        tx_symbol_take,
+  input  logic        tx_symbol_take_first,
   input  logic        symbol_end,
   output logic        rx_active,
   output logic        rx_continues,
@@ -60,8 +64,8 @@ module offset_gen (
   logic        frame_switch;
   logic        symbol_advance;
 
-  assign frame_switch = tx_symbol_take & waiting;
-  assign symbol_advance = tx_symbol_take & ~waiting;
+  assign frame_switch = tx_symbol_take & tx_symbol_take_first;
+  assign symbol_advance = tx_symbol_take & ~tx_symbol_take_first;
   assign tx_pending = tx_remaining != 12'd0;
 
   // frame queue, entry 0 is the head
@@ -96,13 +100,13 @@ module offset_gen (
   assign rx_offset = rx_state[9:0];
 
   // strobe decision
-  // The strobe is judged after this cycle's take, push and pop. A take that meets a strobe
-  // therefore consumes the old waiting set, and the strobe becomes the next one.
+  // The strobe is judged after this cycle's take, push and pop. A frame switch that meets a
+  // strobe therefore consumes the old waiting set, and the strobe becomes the next one.
   logic waiting_kept;
   logic strobe_accept;
   logic waiting_next;
 
-  assign waiting_kept = waiting & ~tx_symbol_take;
+  assign waiting_kept = waiting & ~frame_switch;
   assign strobe_accept = strobe_taken & (waiting_kept | (queue_count_next != 2'd2));
   assign waiting_next = waiting_kept | strobe_accept;
 
@@ -138,20 +142,23 @@ module offset_gen (
   end
 
   // transmit registers
-  // The offer to tx_mapper is loaded from the next state, so it always matches the state
-  // that a take in the following cycle will consume.
+  // The offer to tx_mapper is loaded from the next state. A strobe can turn the offer into a
+  // waiting set after tx_mapper has taken the running frame's next symbol, so the take says
+  // which of the two it was, and both offsets stay in registers until it is consumed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       tx_remaining <= 12'd0;
       tx_sent <= 13'd0;
       tx_symbol_valid <= 1'b0;
+      tx_symbol_first <= 1'b0;
       event_strobe_lost <= 1'b0;
     end else begin
       waiting <= waiting_next;
       tx_remaining <= tx_remaining_next;
       tx_sent <= tx_sent_next;
       tx_symbol_valid <= waiting_next | (tx_remaining_next != 12'd0);
+      tx_symbol_first <= waiting_next;
       event_strobe_lost <= strobe_taken & ~strobe_accept;
     end
   end
@@ -161,8 +168,10 @@ module offset_gen (
     waiting_frame_len <= waiting_frame_len_next;
     waiting_pair_mask <= waiting_pair_mask_next;
     tx_state <= tx_state_next;
-    tx_symbol_offset <= waiting_next ? waiting_seed_next[9:0] : tx_state_next[9:0];
   end
+
+  assign tx_next_offset = tx_state[9:0];
+  assign tx_first_offset = waiting_seed[9:0];
 
   // queue registers
   always_ff @(posedge clk) begin

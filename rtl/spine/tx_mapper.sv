@@ -2,15 +2,19 @@
 // We keep the running position d = (k - o) mod 1024, so beat k carries entry d >> 2 of antenna
 // d mod 4 on that antenna's lane. Each bank streams its symbol words in increasing order into a
 // small buffer, and a word is popped after its upper entry or after the antenna's last beat of
-// the symbol. The next symbol is taken once 16 or fewer beats of the previous ones are left.
+// the symbol. The next symbol of a frame is taken once 16 or fewer beats of the previous ones
+// are left, and the first symbol of a new frame once the last of them leaves the port.
 module tx_mapper (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
   input  logic             tx_symbol_valid,
-  input  logic [9:0]       tx_symbol_offset,
+  input  logic             tx_symbol_first,
+  input  logic [9:0]       tx_next_offset,
+  input  logic [9:0]       tx_first_offset,
   output logic             tx_symbol_take,
+  output logic             tx_symbol_take_first,
 
   output logic [3:0]       bank_sym_valid,
   output logic [3:0][6:0]  bank_sym_addr,
@@ -24,23 +28,37 @@ module tx_mapper (
 );
 
   // symbol handshake
+  // A new frame is taken at the edge that transfers the last beat before it, and not earlier,
+  // because a strobe up to that edge replaces the waiting set. Its words are only read from
+  // then on, so the port is idle for a few cycles between two frames.
   // The offset is captured while tx_symbol_take is high, because the offset generator may
-  // replace its offer (a new frame) at the edge that loads the take.
+  // replace the waiting set at the edge that loads the take.
   logic [10:0] untransferred;
+  logic [10:0] outstanding;
   logic        beat_sent;
+  logic        output_valid;
+  logic        all_sent;
+  logic        take_next;
+  logic        take_first;
   logic        take;
   logic        symbol_new;
   logic [9:0]  symbol_start;
 
-  assign take = tx_symbol_valid & (untransferred <= 11'd16);
+  assign outstanding = untransferred - 11'(beat_sent);
+  assign all_sent = (outstanding == 11'd0) | ((outstanding == 11'd1) & output_valid & tx_ready);
+  assign take_next = tx_symbol_valid & ~tx_symbol_first & (untransferred <= 11'd16);
+  assign take_first = tx_symbol_valid & tx_symbol_first & all_sent;
+  assign take = take_next | take_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_symbol_take <= 1'b0;
+      tx_symbol_take_first <= 1'b0;
       symbol_new <= 1'b0;
       untransferred <= 11'd0;
     end else begin
       tx_symbol_take <= take;
+      tx_symbol_take_first <= take_first;
       symbol_new <= tx_symbol_take;
       untransferred <= untransferred + (take ? 11'd1024 : 11'd0) - 11'(beat_sent);
     end
@@ -48,7 +66,7 @@ module tx_mapper (
 
   always_ff @(posedge clk) begin
     if (tx_symbol_take) begin
-      symbol_start <= ~tx_symbol_offset + 10'd1;
+      symbol_start <= ~(tx_symbol_take_first ? tx_first_offset : tx_next_offset) + 10'd1;
     end
   end
 
@@ -220,8 +238,6 @@ module tx_mapper (
   );
 
   // transmit port
-  logic output_valid;
-
   tx_skid_buffer #(.WIDTH(129)) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
