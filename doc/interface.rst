@@ -201,26 +201,34 @@ STATUS.LAST_ERROR and goes on by its count. Discarded beats are not checked.
 While a receive frame is active, ``ing_ready`` is high except in these cycles:
 
 * It is low for exactly one cycle after every accepted last beat of a symbol,
-  and stays low beyond that while the page that the next symbol needs is not
-  free.
+  the last symbol of a frame included, and stays low beyond that while the
+  page that the next symbol needs is not free.
 * It is low for one cycle when a frame is applied to the receive side while
   the receive side is idle, and beyond that while the page of the frame's
   first symbol is not free.
 * It is low while the ``clk`` domain is in reset.
 
+When it waits for a page, ``ing_ready`` is high again from the fourth edge
+after the one at which the egress reader's address register takes that page's
+last read. With ``egr_ready`` high and the egress FIFO empty, that is 4 edges
+before the beat of that read is first valid.
+
 Within a symbol, ingress never stalls. With the egress link always ready and
 symbols 1,280 cycles apart, ingress never stalls at all (8 bins per cycle
-sustained). Symbols that follow one another with fewer than about 1,040 cycles
-between first beats stall at the first beat of the next symbol until its page
-is free. No bin is ever lost or overwritten.
+sustained). A symbol uses the page of the symbol two before it. With the
+egress link always ready and every pair enabled, that page is free for a
+first beat 2,065 cycles after that symbol's first beat, so symbols sent back
+to back stall at every other first beat and come 1,032.5 cycles apart on
+average. No bin is ever lost or overwritten.
 
 While no receive frame is active, ``ing_ready`` is high and every beat is
 accepted and discarded. This lets the engine drop the rest of a symbol that
 was cut by a reset. The receive side of a frame starts at the first beat
 accepted after it has been applied, which is taken as beat 0 of symbol 0. The
 sender must therefore start a frame's first symbol no earlier than 8 cycles
-after the strobe that starts it, and, after a reset, strobe only once the old
-symbols have drained. Because a received symbol is the echo of a transmitted
+after the strobe that starts it and, while the receive side is idle, offer no
+beat in those 8 cycles. After a reset it must strobe only once the old symbols
+have drained. Because a received symbol is the echo of a transmitted
 one, the last beat of receive symbol n of a frame must come after the last
 beat of transmit symbol n on the transmit port. The engine counts a frame's
 symbols on both sides and relies on this order when a strobe cuts a frame.
@@ -264,27 +272,39 @@ carries S_a[((k - o) mod 1024) >> 2] and the other three lanes carry 0.
 with no gap other than what ``tx_ready`` imposes. After the last symbol of a
 frame, ``tx_valid`` stays low until the next frame starts.
 
+The words of a new frame's first symbol are read only once the symbol before
+it has left the port. If the last beat before a new frame is transferred at
+edge X, ``tx_valid`` is low at edges X + 1 to X + 10 and the new frame's first
+beat is valid from edge X + 11.
+
 Frames
 ------
 
 The AHB registers SEED, FRAME_LEN and PAIR_MASK are moved to the ``clk`` domain
 together, as one set, by a write to COMMIT. A rising edge of ``frame_strobe``
-while CTRL.ENABLE is 1 takes the committed set as the next frame. A COMMIT
-during a frame changes nothing until the next strobe.
+while CTRL.ENABLE is 1 takes the committed set as the next frame. A strobe is
+taken at the edge after the first edge at which ``frame_strobe`` is sampled
+high. A COMMIT during a frame changes nothing until the next strobe.
 
 * With the transmit side idle, the new frame starts at once: ``tx_valid``
-  rises within 16 cycles.
+  rises within 16 cycles. The frame is then running, so a later strobe, even
+  before its first beat, ends it after its first symbol.
 * During a frame, the transmit side ends the running frame at its next symbol
   boundary and starts the new one there. The running frame ends after the
   symbol in progress on the transmit port when the strobe is taken. A strobe
   taken while 16 or fewer beats of that symbol remain to be sent may also
   end it after the following symbol. The transmitted offsets tell the two apart.
-* A second strobe before that boundary replaces the waiting set with the
-  newly committed one. Only one new frame starts.
+* Until the new frame starts, its set waits (STATUS.STROBE_WAITING). A
+  second strobe taken at or before the edge that transfers the last beat of
+  the symbol before the new frame replaces the waiting set with the newly
+  committed one. Only one new frame starts, and the first symbol after that
+  beat carries the offset of the newer set.
 * The receive side runs behind the transmit side. When the transmit side
   starts a frame, it passes the frame's set to the receive side through a
   queue of two entries, together with the number of symbols that the running
-  frame really sent. The receive side finishes its running frame after that
+  frame really sent. It does so at the edge after the one that transfers the
+  last beat before the new frame, or two edges after the strobe is taken
+  when the transmit side is idle. The receive side finishes its running frame after that
   many symbols and then applies the next set (LFSR reseeded, symbol counter
   cleared). When the receive side is idle, it applies the set at once.
 * A strobe that finds the queue full and no set waiting is ignored and sets
@@ -358,6 +378,12 @@ answer with no wait state.
      - entry m of table t of bank a at 0x2000 + a x 0x800 + t x 0x400 + 4m;
        t = 0 is the symbol table S_a, t = 1 the reciprocal table R_a
 
+STATUS shows the ``clk`` domain at one edge during the access. A bit may
+change up to 20 ``clk`` cycles after the port event behind it, and which cycle
+is free. QUEUE counts a set from its hand-over to the receive side until the
+receive side applies it, and STROBE_WAITING is 1 from the strobe that takes a
+set until that hand-over.
+
 Unused bits read as 0 and ignore writes. A write to ID is ignored. The
 committed set in the ``clk`` domain has the same reset values as SEED,
 FRAME_LEN and PAIR_MASK. IDLE means that no frame is active or waiting on
@@ -396,9 +422,12 @@ two-cycle response, and changes nothing in these cases:
    * - bridge access while the ``clk`` domain is in reset
      - ERROR
    * - bridge access during which the ``clk`` domain enters reset
-     - ERROR; whether an interrupted write took effect is free
+     - ERROR, unless the access took effect before the ``clk`` domain entered
+       reset. It can then end with OKAY up to 3 ``hclk`` cycles after edge
+       n + 2 (see Resets). Whether an interrupted write took effect is free.
 
-A bridge access that ends with OKAY took effect exactly once. Accesses are
+The ERROR for ``hsize``, ``haddr[1:0]`` and an unmapped address comes with no
+wait state. A bridge access that ends with OKAY took effect exactly once. Accesses are
 handled one at a time in the order of the bus, so a read after a write to the
 same register or table entry returns the written value.
 

@@ -283,9 +283,13 @@ With 7 cycles between the address register and the output, 9 credits let the
 reader issue a read every cycle with ``egr_ready`` high, and stop it without
 losing a beat when ``egr_ready`` is low. The transmit mapper keeps three words
 for each bank, because two left gaps at symbol boundaries. It takes the next
-symbol once 16 or fewer beats of the current one remain untransferred. It
-reads 129 words in a symbol whose first entry for that antenna is odd, because
-the first word is read again at the end for its other half.
+symbol of a frame once 16 or fewer beats of the current one remain
+untransferred, so a frame's symbols follow with no gap. It takes the first
+symbol of a new frame only at the edge that transfers the last beat before
+it, because a strobe up to that edge may still replace the set, so the port
+is idle for 10 cycles between two frames. It reads 129 words in a symbol
+whose first entry for that antenna is odd, because the first word is read
+again at the end for its other half.
 
 A page is freed when the address register takes its last read. That read
 reaches the SRAM three edges later, and the next write to the page comes at
@@ -310,6 +314,14 @@ symbol 5 of frame A ends A after 6 symbols. The queue entry for B carries 6,
 so the receive side divides A's symbols 0 to 5 with A's offsets and B's first
 symbol with B's seed. A second strobe before the transmit boundary only
 replaces the waiting set, so one strobe-in-flight makes one frame.
+
+The set therefore waits in the offset generator until the transmit mapper
+takes the new frame's first symbol at the boundary, and the push into the
+queue, STROBE_WAITING and QUEUE all follow that take. The take says whether it
+was a frame's next symbol or a new frame, because a strobe can arrive between
+the mapper's decision and the edge at which the generator sees it. Such a
+strobe then waits for the following boundary, which the 16-beat allowance of
+the interface covers.
 
 A set applied while the receive side is idle needs a reciprocal prefetch with
 its own first offset, so ``ing_ready`` is low for that cycle. While no receive
