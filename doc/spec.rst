@@ -272,7 +272,9 @@ Port timing and buffering
 Every top input is registered before it is used, with three exceptions that
 the handshakes need. ``egr_ready`` and ``tx_ready`` reach the output stages
 of their links through three or four gates, because a port register on a
-ready would let a beat repeat. ``ing_valid`` reaches the ready and symbol-end
+ready would let a beat repeat. ``tx_ready`` also reaches the transmit
+mapper's take register, so that a new frame is taken at the edge that
+transfers the last beat before it. ``ing_valid`` reaches the ready and symbol-end
 registers through two gates, so that ``ing_ready`` can fall in the cycle
 after a symbol's last beat. Ingress has no skid buffer: ``ing_ready`` is exact,
 so a buffer would never hold a beat.
