@@ -18,6 +18,18 @@ Every run checks every egress and transmit beat against the model, the
 valid/ready rules on the egress and transmit links, the AHB response shapes
 and the ``ing_ready`` rules. A watchdog ends a run that hangs.
 
+The bench takes a strobe at the edge after the one that first samples
+``frame_strobe`` high, as the engine does, and follows the transmit side
+symbol by symbol. Let X be the edge that transfers a symbol's last beat. A
+strobe taken at or before X replaces a set that waits for that boundary, and a
+later one belongs to the new frame. A strobe that finds no set waiting ends the
+running frame after the symbol in progress, or, when 16 or fewer beats of it
+are left (the beat at that edge included), possibly after the next one. Where
+the waiting set may start at X, a low ``tx_valid`` at X + 1 shows that it did.
+The new frame's first beat must then be valid at exactly X + 11 and
+``tx_valid`` low from X + 1 to X + 10. A high ``tx_valid`` at X + 1 is an error
+where the set must start at X, and so is any low ``tx_valid`` inside a frame.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -60,15 +72,69 @@ and the ``ing_ready`` rules. A watchdog ends a run that hangs.
      - wrong ``ing_last``, discarded beats, long frames cut by strobes
    * - ``soak``
      - sixteen random frames with random ready, lags and masks
+   * - ``strobe_late``
+     - a second strobe at each edge from 16 beats before a transmit boundary
+       up to the last beat, with a set already waiting, without and with a
+       set queued, also with ``tx_ready`` low inside that window; a second
+       strobe before the first beat of a frame started from idle
 
-All twelve runs take about 7 s together. The figures of the workload run are
-8.000 bins per cycle and a read latency of 7 cycles for each of the four banks.
+All thirteen runs take about 10 s together in sign-off's build, of which
+``strobe_late`` takes 2.2 s. The figures of the workload run are 8.000 bins
+per cycle and a read latency of 7 cycles for each of the four banks. In all
+142 frame switches of the thirteen runs, the new frame's first beat is valid
+at exactly X + 11.
+
+In ``strobe_late`` a frame runs, set B (pair mask 0x0000FFFF) is strobed about
+200 beats into one of its symbols, and set C (pair mask 0xFFFF0000) is
+committed 8 cycles later and strobed so that ``frame_strobe`` is first sampled
+high at edge X - n, with n from 16 down to 0. For n of 1 or more the strobe is
+taken by X, so the symbol after the boundary must carry C's offset and B never
+starts. For n = 0 it is taken at X + 1, so B starts and runs one symbol before
+C. With one set queued, the strobe at n = 0 finds the queue full instead and
+must set STROBE_LOST. STATUS is read with B waiting and again 21 edges after X
+(QUEUE, STROBE_WAITING and STROBE_LOST), and the egress scoreboard divides
+with the pair mask of the set that really started. Each part starts with
+n = 11. Then every n is run once with ``tx_ready`` high and once with
+``tx_ready`` low for 1 to 5 cycles from a random beat among the last 17. Without a queued set the frames run two
+symbols, with the receive side 32 cycles behind, so the running frame's set
+has been applied by the time B is strobed. With one queued, they run one
+symbol and the receive side is 180 cycles behind, so the running frame's own
+set stays queued until about 170 cycles after X. ``+case=1`` and ``+case=2``
+run one of the two parts alone.
+
+``strobe_late`` fails on the RTL of release 1.1 (``offset_gen.sv``,
+``tx_mapper.sv`` and ``sdiv_engine.sv`` of commit b4d4c7d), where the transmit
+mapper took the waiting set once 16 or fewer beats were left. Apart from the
+missing gap between frames, the first run of each part (n = 11, seed 41)
+reports this without a queued set::
+
+    [53375] MISMATCH transmit symbol 0 of frame 2: first beat does not carry offset 719 (new frame)
+    [53417] MISMATCH ahb: STATUS after the boundary at 0008 reads 0000005d, expected 0000001d
+    [55493] MISMATCH egress of frame 2 symbol 0 (offset 719, mask ffff0000) pair 16: egr_pair 0
+
+B started for one symbol ahead of C. C's offset is missing, STROBE_WAITING
+is still set after the boundary because C waits behind B, and egress returns
+pair 0, which only B's mask enables. With one set queued, B was handed over
+early and filled the queue, so C's strobe was lost::
+
+    [53375] MISMATCH transmit symbol 0 of frame 3: first beat does not carry offset 875 (new frame)
+    [53417] MISMATCH ahb: STATUS after the boundary at 0008 reads 0000012d, expected 0000002d
+
+Run alone with ``+case``, each part stops at the bench's limit of 25
+mismatches, and the full run stops in the first part. To see that the
+transmit checks can fail on the current design too, two changes were made to a
+scratch copy of its ``tx_mapper.sv``. Taking a frame's next symbol only after
+the last beat (a gap inside every frame) fails ``frames`` with "gap in the
+transmit stream", and taking a new frame one edge early fails ``strobe_late``
+with "tx_valid high 10 edges after the last beat".
 
 Coverage and mutants
 --------------------
 
-Coverage over all runs is 100% of the RTL's lines (738) and branches (261),
-with no exclusion. The mutants that sign-off draws at the top (default draw)
+Coverage over all runs is 100% of the RTL's lines (741) and branches (259),
+with no exclusion. The mutant figures below were drawn before the transmit
+mapper took a new frame only at the boundary and have not been drawn again
+since. The mutants that sign-off draws at the top (default draw)
 are caught 28 of 30 and 17 of 20 in control logic. Three more draws were run
 once (``--seed 1`` to ``3``) and gave 28, 27 and 30 of 30. The survivors of
 the default draw at the top, and the reason that no test was added for them:

@@ -574,65 +574,87 @@ module sdiv_engine_tb;
   int tx_starts = 0;
   longint tx_deadline = -1;
   longint tx_beats = 0;
+  longint tx_beat_edge = -1;
+  longint tx_last_edge = -1;
+  longint tx_switch_edge = -1;
+  bit tx_first_predicted = 1'b0;
+  bit tx_from_idle = 1'b0;
   int tx_mode = 0;
   int tx_ready_percent = 50;
   int tx_pace_gap = 0;
   int tx_pace_left = 0;
+  bit tx_ready_next = 1'b0;
   bit tx_pending = 1'b0;
   logic [128:0] tx_held = '0;
+
+  // tx_ready hold inside one symbol
+  int tx_hold_frame = -1;
+  int tx_hold_index = 0;
+  int tx_hold_at = -1;
+  int tx_hold_cycles = 0;
 
   bit wait_valid = 1'b0;
   frame_t wait_set;
   int wait_first = 0;
   int wait_last = 0;
-  bit wait_predicted = 1'b0;
+
+  // beats of the current symbol left after this edge, 0 at its last beat,
+  // -1 between symbols
+  function automatic int tx_remaining();
+    if (tx_count != 0) begin
+      return SYMBOL_BEATS - tx_count;
+    end
+    return tx_last_edge == cycle ? 0 : -1;
+  endfunction
+
+  function automatic void tx_frame_begin();
+    if (tx_active) begin
+      close_frame(tx_frame, tx_index);
+      $display("[%0d] transmit: frame %0d cut after %0d symbols", cycle, tx_frame, tx_index);
+    end
+    tx_frame = wait_set.id;
+    tx_active = 1'b1;
+    tx_lfsr = wait_set.seed;
+    tx_index = 0;
+    wait_valid = 1'b0;
+    tx_deadline = -1;
+    tx_frame_order.push_back(tx_frame);
+    rx_model_advance();
+  endfunction
+
+  // Called at the edge after a symbol's last beat. Where the waiting set may
+  // start either here or one symbol later, tx_valid tells the two apart, since
+  // a new frame leaves the port idle and the running frame does not.
+  function automatic void tx_boundary();
+    bit more = tx_active && tx_index <= int'(frames[tx_frame].len);
+    bit may_switch = wait_valid && (!more || tx_starts + 1 >= wait_first);
+    bit must_switch = wait_valid && (!more || tx_starts + 1 >= wait_last);
+    if (!may_switch || (tx_valid && !must_switch)) begin
+      return;
+    end
+    tx_switch_edge = tx_last_edge;
+    if (tx_valid) begin
+      fail($sformatf("transmit: frame %0d follows the last beat at edge %0d with no gap", wait_set.id,
+                     tx_last_edge));
+      tx_switch_edge = -1;
+    end
+    tx_frame_begin();
+  endfunction
 
   function automatic void tx_symbol_start();
-    bit have_a = tx_active && tx_index <= int'(frames[tx_frame].len);
-    int offset_a = have_a ? offset_of_state(tx_lfsr) : -1;
-    int offset_b = wait_valid ? offset_of(wait_set.seed, 0) : -1;
-    bit match_a = have_a && tx_data == tx_beat_data(symbol_table, 0, offset_a);
-    bit match_b = wait_valid && tx_data == tx_beat_data(symbol_table, 0, offset_b);
-    bit use_b;
-    bit predicted = 1'b0;
     tx_starts++;
-    if (!have_a && !wait_valid) begin
+    if (!tx_active || tx_index > int'(frames[tx_frame].len)) begin
       fail("transmit beat while no frame has symbols left to send");
       tx_known = 1'b0;
       return;
     end
-    if (!wait_valid) begin
-      use_b = 1'b0;
-    end else if (!have_a || tx_starts >= wait_last) begin
-      use_b = 1'b1;
-    end else if (tx_starts < wait_first) begin
-      use_b = 1'b0;
-    end else begin
-      use_b = match_b && !match_a;
-    end
-    if (use_b) begin
-      if (tx_active) begin
-        close_frame(tx_frame, tx_index);
-        $display("[%0d] transmit: frame %0d cut after %0d symbols", cycle, tx_frame, tx_index);
-      end
-      tx_frame = wait_set.id;
-      tx_active = 1'b1;
-      tx_lfsr = wait_set.seed;
-      tx_index = 0;
-      predicted = wait_predicted;
-      wait_valid = 1'b0;
-      wait_predicted = 1'b0;
-      tx_deadline = -1;
-      tx_frame_order.push_back(tx_frame);
-      rx_model_advance();
-    end
     tx_offset = offset_of_state(tx_lfsr);
-    tx_known = use_b ? match_b : match_a;
+    tx_known = tx_data == tx_beat_data(symbol_table, 0, tx_offset);
     if (!tx_known) begin
       fail($sformatf("transmit symbol %0d of frame %0d: first beat does not carry offset %0d%s", tx_index,
-                     tx_frame, tx_offset, use_b ? " (new frame)" : ""));
+                     tx_frame, tx_offset, tx_index == 0 ? " (new frame)" : ""));
     end
-    if (!predicted) begin
+    if (!(tx_index == 0 && tx_first_predicted)) begin
       rx_entry_t entry;
       entry.frame = tx_frame;
       entry.index = tx_index;
@@ -644,6 +666,7 @@ module sdiv_engine_tb;
       entry.junk = 1'b0;
       rx_todo.push_back(entry);
     end
+    tx_first_predicted = 1'b0;
     tx_lfsr = lfsr_next(tx_lfsr);
     tx_index++;
     frame_sent[tx_frame] = tx_index;
@@ -654,6 +677,7 @@ module sdiv_engine_tb;
       tx_symbol_start();
     end
     tx_beats++;
+    tx_beat_edge = cycle;
     if (tx_known) begin
       if (tx_data != tx_beat_data(symbol_table, tx_count, tx_offset)) begin
         fail($sformatf("transmit frame %0d symbol %0d beat %0d: got %h expected %h", tx_frame, tx_index - 1,
@@ -668,6 +692,7 @@ module sdiv_engine_tb;
     tx_count++;
     if (tx_count == SYMBOL_BEATS) begin
       tx_count = 0;
+      tx_last_edge = cycle;
       foreach (rx_todo[i]) begin
         if (rx_todo[i].frame == tx_frame && rx_todo[i].index == tx_index - 1) begin
           rx_todo[i].tx_end = cycle;
@@ -678,6 +703,41 @@ module sdiv_engine_tb;
         tx_active = 1'b0;
         tx_idle_since = cycle;
       end
+    end
+  endfunction
+
+  // A new frame's first beat is valid exactly 11 edges after the last beat
+  // before it, and never earlier after a frame that ended on its own.
+  function automatic void tx_gap_check();
+    if (tx_valid && !tx_active && !wait_valid && tx_count == 0) begin
+      fail("tx_valid high with no frame to send");
+    end
+    if (tx_switch_edge >= 0 && cycle <= tx_switch_edge + 11) begin
+      if (tx_valid && cycle <= tx_switch_edge + 10) begin
+        fail($sformatf("tx_valid high %0d edges after the last beat before frame %0d", cycle - tx_switch_edge,
+                       tx_frame));
+        tx_switch_edge = -1;
+      end else if (cycle == tx_switch_edge + 11) begin
+        if (tx_valid) begin
+          $display("[%0d] transmit: frame %0d valid from edge %0d, %0d edges after the last beat before it",
+                   cycle, tx_frame, cycle, cycle - tx_switch_edge);
+        end else begin
+          fail($sformatf("first beat of frame %0d not valid 11 edges after the last beat before it", tx_frame));
+        end
+        tx_switch_edge = -1;
+      end
+      return;
+    end
+    if (tx_from_idle) begin
+      if (tx_valid && tx_last_edge >= 0 && cycle <= tx_last_edge + 10) begin
+        fail($sformatf("tx_valid high %0d edges after the last beat before frame %0d", cycle - tx_last_edge,
+                       tx_frame));
+      end
+      tx_from_idle = !tx_valid;
+      return;
+    end
+    if (!tx_valid && tx_active && (tx_count != 0 || tx_index <= int'(frames[tx_frame].len))) begin
+      fail($sformatf("gap in the transmit stream of frame %0d before beat %0d", tx_frame, tx_count));
     end
   endfunction
 
@@ -699,12 +759,10 @@ module sdiv_engine_tb;
       end
     end
     if (!clk_quiet && !clk_in_reset()) begin
-      if (tx_valid && !tx_active && !wait_valid && tx_count == 0) begin
-        fail("tx_valid high with no frame to send");
+      if (tx_last_edge == cycle - 1) begin
+        tx_boundary();
       end
-      if (!tx_valid && tx_active && (tx_count != 0 || tx_index <= int'(frames[tx_frame].len))) begin
-        fail($sformatf("gap in the transmit stream of frame %0d before beat %0d", tx_frame, tx_count));
-      end
+      tx_gap_check();
     end
     if (tx_valid && tx_ready && !clk_quiet) begin
       tx_transfer();
@@ -718,10 +776,16 @@ module sdiv_engine_tb;
       1: ready_next = chance(tx_ready_percent);
       default: ready_next = 1'b1;
     endcase
+    if (tx_hold_at >= 0 && tx_active && tx_frame == tx_hold_frame && tx_index - 1 == tx_hold_index &&
+        tx_remaining() == tx_hold_at) begin
+      tx_pace_left = tx_hold_cycles;
+      tx_hold_at = -1;
+    end
     if (tx_pace_left > 0) begin
       tx_pace_left--;
       ready_next = 1'b0;
     end
+    tx_ready_next = ready_next;
     tx_ready <= ready_next;
   endfunction
 
@@ -732,12 +796,21 @@ module sdiv_engine_tb;
   int strobe_high_cycles = 3;
   int strobe_left = 0;
   bit strobe_seen = 1'b0;
+  bit strobe_rise = 1'b0;
+  longint strobe_sample_edge = -1;
   int strobe_count = 0;
   int strobe_outcome = STROBE_IGNORED;
   int strobe_frame = -1;
 
+  // strobe sampled at the edge that leaves strobe_late_left beats of a symbol
+  int strobe_late_frame = -1;
+  int strobe_late_index = 0;
+  int strobe_late_left = -1;
+
+  // Called at the edge after the first one that samples frame_strobe high.
   function automatic void strobe_taken();
     frame_t set;
+    int left;
     strobe_count++;
     strobe_frame = -1;
     if (!enable_clk) begin
@@ -758,15 +831,11 @@ module sdiv_engine_tb;
     strobe_frame = set.id;
     $display("[%0d] strobe: frame %0d seed %h length %0d mask %h (transmit beat %0d, queue %0d)", cycle, set.id,
              set.seed, set.len + 1, set.mask, tx_count, queue_entries());
+    wait_set = set;
     if (wait_valid) begin
-      if (wait_predicted) begin
-        fail("bench: a second strobe before the transmit side left idle");
-      end
-      wait_set = set;
       strobe_outcome = STROBE_REPLACED;
       return;
     end
-    wait_set = set;
     wait_valid = 1'b1;
     strobe_outcome = STROBE_TAKEN;
     if (!tx_active && tx_count == 0) begin
@@ -778,11 +847,6 @@ module sdiv_engine_tb;
         apply_window_end = cycle + 10;
         apply_low = 0;
       end
-      wait_first = tx_starts + 1;
-      wait_last = tx_starts + 1;
-      if (cycle - tx_idle_since >= 32) begin
-        tx_deadline = cycle + 16;
-      end
       entry.frame = set.id;
       entry.index = 0;
       entry.offset = offset_of(set.seed, 0);
@@ -792,26 +856,46 @@ module sdiv_engine_tb;
       entry.early = set.len == 0 || rx_early_first;
       entry.junk = 1'b0;
       rx_todo.push_back(entry);
-      wait_predicted = 1'b1;
-    end else if (tx_count == 0) begin
+      tx_frame_begin();
+      tx_first_predicted = 1'b1;
+      tx_from_idle = 1'b1;
+      if (cycle - tx_idle_since >= 32) begin
+        tx_deadline = cycle + 16;
+      end
+      return;
+    end
+    if (tx_count == 0 && tx_last_edge != cycle) begin
       wait_first = tx_starts + 2;
       wait_last = tx_starts + 2;
-    end else begin
-      // A strobe with 24 or fewer beats left may also be taken after the
-      // boundary, which allows 8 cycles from the pin to the engine.
-      wait_first = tx_starts + 1;
-      wait_last = (SYMBOL_BEATS - tx_count > 24) ? tx_starts + 1 : tx_starts + 2;
+      return;
     end
+    // With 16 or fewer beats left, the one at this edge included, the frame
+    // may also end one symbol later.
+    left = (tx_count == 0 ? 0 : SYMBOL_BEATS - tx_count) + int'(tx_beat_edge == cycle);
+    wait_first = tx_starts + 1;
+    wait_last = left > 16 ? tx_starts + 1 : tx_starts + 2;
+  endfunction
+
+  function automatic bit strobe_late_due();
+    return strobe_late_left >= 0 && tx_active && tx_frame == strobe_late_frame &&
+           tx_index - 1 == strobe_late_index && tx_count != 0 &&
+           SYMBOL_BEATS - tx_count - int'(tx_ready_next) == strobe_late_left;
   endfunction
 
   function automatic void strobe_step();
-    if (frame_strobe && !strobe_seen && !clk_quiet) begin
+    if (strobe_rise) begin
+      strobe_rise = 1'b0;
       strobe_taken();
     end
+    if (frame_strobe && !strobe_seen && !clk_quiet) begin
+      strobe_rise = 1'b1;
+      strobe_sample_edge = cycle;
+    end
     strobe_seen = frame_strobe;
-    if (strobe_request || cycle + 1 == strobe_at_edge) begin
+    if (strobe_request || cycle + 1 == strobe_at_edge || strobe_late_due()) begin
       strobe_request = 1'b0;
       strobe_at_edge = -1;
+      strobe_late_left = -1;
       strobe_left = strobe_high_cycles;
       frame_strobe <= 1'b1;
     end else if (strobe_left > 0) begin
@@ -833,8 +917,11 @@ module sdiv_engine_tb;
     tx_known = 1'b0;
     tx_deadline = -1;
     tx_idle_since = cycle;
+    tx_last_edge = -1;
+    tx_switch_edge = -1;
+    tx_first_predicted = 1'b0;
+    tx_from_idle = 1'b0;
     wait_valid = 1'b0;
-    wait_predicted = 1'b0;
     rx_frame = -1;
     rx_next_order = tx_frame_order.size();
     committed = '{id: -1, seed: SEED_RESET, len: FRAME_LEN_RESET, mask: PAIR_MASK_RESET, strobe_edge: 0};
@@ -2034,6 +2121,8 @@ module sdiv_engine_tb;
     if (frame_sent[f1] != 6) begin
       fail($sformatf("frame cut in symbol 5 sent %0d symbols", frame_sent[f1]));
     end
+    // the hand-over is at the edge after the last beat, and STATUS may take 20 cycles to show it
+    wait_clk(20);
     status_expect(status_value(1'b1, 1'b0, 1'b1, 1'b1, 1, 1'b0), "with one set queued");
     group_end("strobe early in a symbol with the receive side lagging");
 
@@ -2897,6 +2986,182 @@ module sdiv_engine_tb;
     group_end("random frames and traffic");
   endtask
 
+  function automatic string edge_from(input longint boundary, input longint edge_number);
+    longint delta = edge_number - boundary;
+    return delta == 0 ? "X" : $sformatf("X%s%0d", delta < 0 ? "-" : "+", delta < 0 ? -delta : delta);
+  endfunction
+
+  // Second strobe against the transmit boundary. Set B is strobed early in
+  // symbol `index` of the running frame and set C is sampled `left` beats
+  // before that symbol's last beat, so it is taken at or before the edge of
+  // that beat for left >= 1 and replaces B. Sampled at the last beat itself
+  // (left = 0), it belongs to B, which then runs one symbol, or it finds the
+  // queue full when one set was already queued.
+  task automatic late_strobe_run(input int queued, input int index, input int left, input int hold_at,
+                                 input int hold_cycles);
+    int running = tx_frame;
+    int count;
+    int set_b;
+    int set_c;
+    int planned;
+    longint start;
+    longint boundary;
+    bit waiting_after;
+    wait_tx_at(running, index, 200);
+    program_frame(fresh_seed(), 60, 32'h0000_FFFF);
+    strobe_expect(STROBE_TAKEN, "of set B");
+    set_b = strobe_frame;
+    wait_clk(8);
+    reg_write(ADDR_SEED, 32'(fresh_seed()));
+    reg_write(ADDR_PAIR_MASK, 32'hFFFF_0000);
+    reg_write(ADDR_COMMIT, 32'h1);
+    status_expect(status_value(1'b1, 1'b0, 1'b1, 1'b1, queued, 1'b1), "with set B waiting");
+    if (queue_entries() != queued) begin
+      fail($sformatf("bench: %0d sets queued at the strobe of set B, planned %0d", queue_entries(), queued));
+    end
+
+    tx_hold_frame = running;
+    tx_hold_index = index;
+    tx_hold_at = hold_at;
+    tx_hold_cycles = hold_cycles;
+    count = strobe_count;
+    strobe_late_frame = running;
+    strobe_late_index = index;
+    strobe_late_left = left;
+    start = cycle;
+    while (strobe_count == count) begin
+      @(negedge clk);
+      if (cycle - start > 3000) begin
+        fatal("late strobe not seen");
+      end
+    end
+    planned = left > 0 ? STROBE_REPLACED : queued == 0 ? STROBE_TAKEN : STROBE_LOST;
+    if (strobe_outcome != planned) begin
+      fail($sformatf("bench: strobe of set C had outcome %0d, planned %0d", strobe_outcome, planned));
+    end
+    set_c = strobe_frame;
+    while (tx_frame == running) begin
+      @(negedge clk);
+      if (cycle - start > 3000) begin
+        fatal("late strobe: no frame switch");
+      end
+    end
+    boundary = tx_last_edge;
+    $display("[%0d] set C sampled at %s, taken at %s, with the last beat before frame %0d at X = %0d%s", cycle,
+             edge_from(boundary, strobe_sample_edge), edge_from(boundary, strobe_sample_edge + 1), tx_frame,
+             boundary, hold_at < 0 ? "" : $sformatf(" (tx_ready low for %0d cycles from %0d beats left)",
+                                                    hold_cycles, hold_at));
+    if (tx_frame != (left > 0 ? set_c : set_b)) begin
+      fail($sformatf("bench: frame %0d started after the late strobe, planned %0d", tx_frame,
+                     left > 0 ? set_c : set_b));
+    end
+    if (frame_sent[running] != index + 1) begin
+      fail($sformatf("bench: frame %0d sent %0d symbols, planned %0d", running, frame_sent[running], index + 1));
+    end
+
+    // STATUS settles within 20 cycles of the last beat
+    while (cycle < boundary + 21) begin
+      @(negedge clk);
+    end
+    waiting_after = left == 0 && queued == 0;
+    status_expect(status_value(1'b1, 1'b0, 1'b1, 1'b1, queued + 1, waiting_after), "after the boundary");
+    if (exp_strobe_lost) begin
+      reg_write(ADDR_STATUS, 32'h1 << STATUS_STROBE_LOST);
+    end
+    while (wait_valid) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Without a set queued (+case=1), frames run two symbols with the receive
+  // side close behind, so the running frame's set has been applied by the
+  // strobe of set B. With one set queued (+case=2), frames run one symbol with
+  // the receive side 180 cycles behind, so that set is still queued then and
+  // until about 170 cycles after the boundary.
+  task automatic late_strobe_case(input int queued);
+    int index = queued == 0 ? 1 : 0;
+    int id;
+    int lefts[$];
+    int holds[$];
+    int hold_lengths[$];
+    string name = queued == 0 ? "second strobe late in a symbol" : "second strobe late in a symbol, one set queued";
+    group_begin(name);
+    rx_lag = queued == 0 ? 32 : 180;
+    start_frame(fresh_seed(), 60, '1, id);
+    if (queued != 0) begin
+      wait_tx_at(id, 0, 200);
+      program_frame(fresh_seed(), 60, '1);
+      strobe_expect(STROBE_TAKEN, "of the frame that stays queued");
+      wait_tx_frame(strobe_frame);
+    end
+
+    // 11 beats left, then every edge from 16 beats left to the last beat,
+    // then the same with tx_ready low for a few cycles from a random beat
+    lefts.push_back(11);
+    holds.push_back(-1);
+    hold_lengths.push_back(0);
+    for (int left = 16; left >= 0; left--) begin
+      lefts.push_back(left);
+      holds.push_back(-1);
+      hold_lengths.push_back(0);
+    end
+    for (int left = 16; left >= 0; left--) begin
+      lefts.push_back(left);
+      holds.push_back(random_range(0, 16));
+      hold_lengths.push_back(random_range(1, 5));
+    end
+    foreach (lefts[i]) begin
+      late_strobe_run(queued, index, lefts[i], holds[i], hold_lengths[i]);
+    end
+
+    wait_tx_at(tx_frame, index, 200);
+    program_frame(fresh_seed(), 0, '1);
+    strobe_expect(STROBE_TAKEN, "of the last frame");
+    wait_all_idle(name);
+    status_expect_idle({"after ", name});
+    group_end(name);
+  endtask
+
+  task automatic test_strobe_late();
+    int only_case = 0;
+    int first;
+    int second;
+    void'($value$plusargs("case=%d", only_case));
+    bench_start(1'b1);
+    set_enable(1'b1);
+    rx_period = 0;
+    for (int queued = 0; queued < 2; queued++) begin
+      if (only_case == 0 || only_case == queued + 1) begin
+        late_strobe_case(queued);
+      end
+    end
+    if (only_case != 0) begin
+      return;
+    end
+
+    // Both strobes take the same committed set, so the second frame repeats
+    // the first one's offsets and only the gap and the offset of the second
+    // symbol show where it starts.
+    group_begin("second strobe before the first beat from idle");
+    rx_lag = 32;
+    strobe_high_cycles = 1;
+    program_frame(fresh_seed(), 3, '1);
+    strobe_expect(STROBE_TAKEN, "from idle");
+    first = strobe_frame;
+    strobe_expect(STROBE_TAKEN, "before the first beat");
+    second = strobe_frame;
+    if (frame_sent[first] != 0) begin
+      fail("bench: second strobe after the first beat");
+    end
+    strobe_high_cycles = 3;
+    wait_all_idle("two frames from idle");
+    if (frame_sent[first] != 1 || frame_sent[second] != 4) begin
+      fail($sformatf("frames strobed from idle sent %0d and %0d symbols", frame_sent[first], frame_sent[second]));
+    end
+    status_expect_idle("after two frames from idle");
+    group_end("second strobe before the first beat from idle");
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2925,6 +3190,7 @@ module sdiv_engine_tb;
       "gap": test_gap();
       "last_error": test_last_error();
       "soak": test_soak();
+      "strobe_late": test_strobe_late();
       default: fatal({"unknown test ", test_name});
     endcase
     finish_bench();
