@@ -31,13 +31,19 @@ module tx_mapper (
   // A new frame is taken at the edge that transfers the last beat before it, and not earlier,
   // because a strobe up to that edge replaces the waiting set. Its words are only read from
   // then on, so the port is idle for a few cycles between two frames.
+  // To keep the path from tx_ready to the take registers short, the count of untransferred
+  // beats adds a symbol one edge after its take, and the take register blocks a second take
+  // in that cycle.
   // The offset is captured while tx_symbol_take is high, because the offset generator may
   // replace the waiting set at the edge that loads the take.
   logic [10:0] untransferred;
   logic [10:0] outstanding;
   logic        beat_sent;
   logic        output_valid;
-  logic        all_sent;
+  logic        offer_next;
+  logic        offer_first;
+  logic        first_now;
+  logic        first_on_last_beat;
   logic        take_next;
   logic        take_first;
   logic        take;
@@ -45,9 +51,12 @@ module tx_mapper (
   logic [9:0]  symbol_start;
 
   assign outstanding = untransferred - 11'(beat_sent);
-  assign all_sent = (outstanding == 11'd0) | ((outstanding == 11'd1) & output_valid & tx_ready);
-  assign take_next = tx_symbol_valid & ~tx_symbol_first & (untransferred <= 11'd16);
-  assign take_first = tx_symbol_valid & tx_symbol_first & all_sent;
+  assign offer_next = tx_symbol_valid & ~tx_symbol_first & ~tx_symbol_take;
+  assign offer_first = tx_symbol_valid & tx_symbol_first & ~tx_symbol_take;
+  assign first_now = offer_first & (outstanding == 11'd0);
+  assign first_on_last_beat = offer_first & (outstanding == 11'd1) & output_valid;
+  assign take_next = offer_next & (untransferred <= 11'd16);
+  assign take_first = first_now | (first_on_last_beat & tx_ready);
   assign take = take_next | take_first;
 
   always_ff @(posedge clk) begin
@@ -60,7 +69,7 @@ module tx_mapper (
       tx_symbol_take <= take;
       tx_symbol_take_first <= take_first;
       symbol_new <= tx_symbol_take;
-      untransferred <= untransferred + (take ? 11'd1024 : 11'd0) - 11'(beat_sent);
+      untransferred <= untransferred + (tx_symbol_take ? 11'd1024 : 11'd0) - 11'(beat_sent);
     end
   end
 
@@ -75,7 +84,7 @@ module tx_mapper (
     if (!rst_n) begin
       tx_idle <= 1'b1;
     end else begin
-      tx_idle <= (untransferred == 11'd0);
+      tx_idle <= (untransferred == 11'd0) & ~tx_symbol_take;
     end
   end
 
