@@ -51,8 +51,7 @@
       "+test=reset_both +seed=23",
       "+test=gap +seed=29",
       "+test=last_error +seed=31",
-      "+test=soak +seed=37",
-      "+test=strobe_late +seed=41"
+      "+test=soak +seed=37"
     ]
   },
   "spec": "doc/spec.rst",

@@ -171,3 +171,40 @@ Second review
      - Applying a set while receive is idle issues a prefetch with the new
        offset, with ``ing_ready`` low for that cycle.
      - ``gap`` (frame after an idle receive side)
+
+Review of the frame switch at the port boundary
+-----------------------------------------------
+
+The transmit mapper used to take the next symbol, and with it a waiting set,
+once 16 or fewer beats of the current symbol were left. A strobe in those
+beats found the set already consumed: the stale set went on air for one
+symbol, or with one set queued the strobe was lost. The mapper now takes a
+new frame only at the edge that transfers the last beat before it. This
+change was reviewed in the same way, by working strobes, takes, resets and
+the receive side's queue through the new RTL edge by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A frame that ends on its own at edge X, followed by a strobe taken at
+       X or later, starts one edge later than the interface said (first
+       beat from X + 12, hand-over at X + 2).
+     - low
+     - The interface gives X + 11 and the hand-over at X + 1 only for a set
+       taken before X. A later set starts as from idle.
+     - ``strobe_late``, ``frames``, ``gap`` (the gap check follows both
+       rules)
+   * - F2
+     - ``tx_ready`` now reaches the take register through a few gates, on a
+       port that has missed setup in earlier rounds.
+     - medium
+     - None in the RTL. The specification lists the path, and sign-off
+       times it with the port's 550 ps budget.
+     - sign-off ``timing`` at the top

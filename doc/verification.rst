@@ -52,7 +52,7 @@ where the set must start at X, and so is any low ``tx_valid`` inside a frame.
    * - ``frames``
      - strobes in each phase of a symbol and while receive lags, two strobes
        before a boundary, a full queue, COMMIT between strobes and while a set
-       waits, strobes while disabled
+       waits, strobes while disabled, then the ``strobe_late`` sweep below
    * - ``ahb``
      - registers, W1C, tables with read-modify-write and read-back, every
        ERROR case, bursts, ``hready`` from another slave
@@ -72,17 +72,17 @@ where the set must start at X, and so is any low ``tx_valid`` inside a frame.
      - wrong ``ing_last``, discarded beats, long frames cut by strobes
    * - ``soak``
      - sixteen random frames with random ready, lags and masks
-   * - ``strobe_late``
-     - a second strobe at each edge from 16 beats before a transmit boundary
-       up to the last beat, with a set already waiting, without and with a
-       set queued, also with ``tx_ready`` low inside that window; a second
-       strobe before the first beat of a frame started from idle
 
-All thirteen runs take about 10 s together in sign-off's build, of which
-``strobe_late`` takes 2.2 s. The figures of the workload run are 8.000 bins
-per cycle and a read latency of 7 cycles for each of the four banks. In all
-142 frame switches of the thirteen runs, the new frame's first beat is valid
-at exactly X + 11.
+Sign-off allows at most twelve runs, so the late second strobe sweep
+(``strobe_late``) runs at the end of ``frames``, and ``+test=strobe_late``
+runs it alone. The sweep puts a second strobe at each edge from 16 beats
+before a transmit boundary up to the last beat, with a set already waiting,
+without and with a set queued, also with ``tx_ready`` low inside that window,
+and ends with a second strobe before the first beat of a frame started from
+idle. All twelve runs take about 10 s together in sign-off's build. The
+figures of the workload run are 8.000 bins per cycle and a read latency of 7
+cycles for each of the four banks. In all 142 frame switches of the twelve
+runs, the new frame's first beat is valid at exactly X + 11.
 
 In ``strobe_late`` a frame runs, set B (pair mask 0x0000FFFF) is strobed about
 200 beats into one of its symbols, and set C (pair mask 0xFFFF0000) is
@@ -102,7 +102,7 @@ symbol and the receive side is 180 cycles behind, so the running frame's own
 set stays queued until about 170 cycles after X. ``+case=1`` and ``+case=2``
 run one of the two parts alone.
 
-``strobe_late`` fails on the RTL of release 1.1 (``offset_gen.sv``,
+``+test=strobe_late +seed=41`` fails on the RTL of release 1.1 (``offset_gen.sv``,
 ``tx_mapper.sv`` and ``sdiv_engine.sv`` of commit b4d4c7d), where the transmit
 mapper took the waiting set once 16 or fewer beats were left. Apart from the
 missing gap between frames, the first run of each part (n = 11, seed 41)

@@ -3122,12 +3122,15 @@ module sdiv_engine_tb;
     group_end(name);
   endtask
 
-  task automatic test_strobe_late();
+  // Sign-off allows twelve runs, so the frames run goes on with this sweep.
+  task automatic test_strobe_late(input bit started);
     int only_case = 0;
     int first;
     int second;
     void'($value$plusargs("case=%d", only_case));
-    bench_start(1'b1);
+    if (!started) begin
+      bench_start(1'b1);
+    end
     set_enable(1'b1);
     rx_period = 0;
     for (int queued = 0; queued < 2; queued++) begin
@@ -3182,7 +3185,10 @@ module sdiv_engine_tb;
       "offsets": test_offsets();
       "backpressure": test_backpressure();
       "pair_mask": test_pair_mask();
-      "frames": test_frames();
+      "frames": begin
+        test_frames();
+        test_strobe_late(1'b1);
+      end
       "ahb": test_ahb();
       "reset_clk": test_reset_clk();
       "reset_ahb": test_reset_ahb();
@@ -3190,7 +3196,7 @@ module sdiv_engine_tb;
       "gap": test_gap();
       "last_error": test_last_error();
       "soak": test_soak();
-      "strobe_late": test_strobe_late();
+      "strobe_late": test_strobe_late(1'b0);
       default: fatal({"unknown test ", test_name});
     endcase
     finish_bench();
