@@ -132,12 +132,12 @@ Coverage and mutants
 --------------------
 
 Coverage over all runs is 100% of the RTL's lines (741) and branches (259),
-with no exclusion. The mutant figures below were drawn before the transmit
-mapper took a new frame only at the boundary and have not been drawn again
-since. The mutants that sign-off draws at the top (default draw)
-are caught 28 of 30 and 17 of 20 in control logic. Three more draws were run
-once (``--seed 1`` to ``3``) and gave 28, 27 and 30 of 30. The survivors of
-the default draw at the top, and the reason that no test was added for them:
+with no exclusion. The mutants that sign-off draws at the top (default draw,
+on the RTL of commit a458fd8) are caught 28 of 30 and 17 of 20 in control
+logic. Three more draws were run once on the RTL before the transmit mapper
+took a new frame only at the boundary (``--seed 1`` to ``3``) and gave 28, 27
+and 30 of 30. The survivors of the default draw at the top, and the reason
+that no test was added for them:
 
 .. list-table::
    :header-rows: 1
@@ -158,15 +158,16 @@ the default draw at the top, and the reason that no test was added for them:
      - the table access in flight is not marked busy
      - the same access repeats with the same payload before the acknowledge,
        so a read returns the same entry and a write writes it again
-   * - 102
+   * - 103
      - the ``clk`` side accepts a request without first seeing it low after
        reset
      - a stale request survives only an ``rst_n`` of 8 cycles or less,
        against the specified minimum of 16
-   * - 105
+   * - 106
      - a transmit read is never left pending at a symbol change
-     - the next symbol is taken with at most 16 beats left, when every read
-       of the current symbol has been issued
+     - a frame's next symbol is taken with at most 16 beats left and a new
+       frame's first symbol with none, when every read of the current symbol
+       has been issued
 
 These rest on reading the RTL and on scratch runs in which the port traces,
 qualified by valid, were the same with and without the mutant. None is a
