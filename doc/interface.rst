@@ -274,10 +274,10 @@ frame, ``tx_valid`` stays low until the next frame starts.
 
 The words of a new frame's first symbol are read only once the symbol before
 it has left the port. If the last beat before a new frame is transferred at
-edge X and the new frame's strobe was taken before X, ``tx_valid`` is low at
-edges X + 1 to X + 10 and the new frame's first beat is valid from edge
-X + 11. A frame whose strobe is taken at X or later starts as from idle, with
-its first beat valid from the 12th edge after the strobe is taken.
+edge X and a set was already waiting before X, ``tx_valid`` is low at edges
+X + 1 to X + 10 and the new frame's first beat is valid from edge X + 11. When
+no set waited then, the frame starts as from idle once its strobe is taken,
+with its first beat valid from the 12th edge after that.
 
 Frames
 ------
@@ -305,10 +305,10 @@ high. A COMMIT during a frame changes nothing until the next strobe.
   starts a frame, it passes the frame's set to the receive side through a
   queue of two entries, together with the number of symbols that the running
   frame really sent. It does so at the edge after the one that transfers the
-  last beat before the new frame when the strobe was taken before that beat,
-  and otherwise two edges after the strobe is taken. The receive side finishes its running frame after that
-  many symbols and then applies the next set (LFSR reseeded, symbol counter
-  cleared). When the receive side is idle, it applies the set at once.
+  last beat before the new frame when a set was already waiting before that
+  edge, and otherwise two edges after the strobe is taken. The receive side
+  finishes its running frame after that many symbols and then applies the
+  next set (LFSR reseeded, symbol counter cleared). When the receive side is idle, it applies the set at once.
 * A strobe that finds the queue full and no set waiting is ignored and sets
   STATUS.STROBE_LOST. The transmit side does not start a frame for it.
 * A receive frame ends after its FRAME_LEN + 1 symbols when no further set is
