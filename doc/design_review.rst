@@ -197,8 +197,8 @@ the receive side's queue through the new RTL edge by edge.
        X or later, starts one edge later than the interface said (first
        beat from X + 12, hand-over at X + 2).
      - low
-     - The interface gives X + 11 and the hand-over at X + 1 only for a set
-       taken before X. A later set starts as from idle.
+     - The interface gives X + 11 and the hand-over at X + 1 only when a set
+       waits before X. Otherwise the frame starts as from idle.
      - ``strobe_late``, ``frames``, ``gap`` (the gap check follows both
        rules)
    * - F2
