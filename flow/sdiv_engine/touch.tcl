@@ -21,3 +21,38 @@ read_flow_constraints
 set_max_fanout 10000 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Clock leaves over the slew limit
+# repair_design leaves clock nets alone. On frame-1 one leaf of the egress FIFO's output clock (32
+# flops on a BUFx8) read 65.0 ps at TT on its routed wire, against sign-off's 60 ps, and the next
+# worst leaf 49.2 ps. A leaf buffer with a register clock pin over 66 ps at the session's worst
+# corner (SS, about 55 ps at TT) is swapped for a BUFx16f, which took that leaf to 54.6 ps at TT on
+# the same wire. Both nets of the buffer lose their wires, so that the round routes them again to
+# the new cell's pins.
+set leaf_slew_limit 66
+set leaf_master BUFx16f_ASAP7_75t_L
+set leaf_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![sta::is_clock $pin] || ![get_property $pin is_register_clock]} continue
+  if {[get_property $pin slew_max] <= $leaf_slew_limit} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  lappend leaf_drivers [get_full_name [get_cells -of_objects $driver]]
+}
+foreach name [lsort -unique $leaf_drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {![string match BUF* $master]} {
+    utl::warn FLW 53 "clock leaf driver $name ($master) is over the slew limit and is not a buffer"
+    continue
+  }
+  if {$master eq $leaf_master} continue
+  utl::report "Touch-up: clock leaf $name from $master to $leaf_master"
+  replace_cell $cell $leaf_master
+  set inst [sta::sta_to_db_inst $cell]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
