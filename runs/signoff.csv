@@ -38,4 +38,4 @@ sdiv_engine,read_latency_spread_cycles,0
 sdiv_engine,setup_slack_ns,0.010024
 sdiv_engine,synth_cells,21723
 sdiv_engine,timed_endpoints,28966
-sdiv_engine,wire_length_um,385614
+sdiv_engine,wire_length_um,406371
