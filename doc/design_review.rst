@@ -205,6 +205,9 @@ the receive side's queue through the new RTL edge by edge.
      - ``tx_ready`` now reaches the take register through a few gates, on a
        port that has missed setup in earlier rounds.
      - medium
-     - None in the RTL. The specification lists the path, and sign-off
-       times it with the port's 550 ps budget.
-     - sign-off ``timing`` at the top
+     - The count of untransferred beats adds a symbol one edge after its
+       take, so ``tx_ready`` reaches only the take registers. The
+       specification lists the path.
+     - sign-off ``slack`` at the top: on frame-2 the take registers are
+       off the worst paths, and the worst setup path, +28.8 ps at SS, is
+       ``tx_ready`` into the transmit skid, as before

@@ -102,19 +102,21 @@ Clocks and resets
    * - ``clk``
      - 1.0 ns, 10 ns
      - 6,536 in the spine
-     - 534 ps
-     - 407 ps
-     - 335 ps
+     - 539 ps
+     - 412 ps
+     - 339 ps
    * - ``hclk``
      - 2.5 ns, 10 ns
      - 177 in the AHB slave and its side of the crossing
-     - 112 ps
-     - 84 ps
-     - 68 ps
+     - 134 ps
+     - 101 ps
+     - 82 ps
 
 The insertion delays are the mean arrival at the spine's register clock pins,
 from the clock port, on the routed top with extracted parasitics (run
-clean-5, the build of release 1.1). The banks' registers are balanced to them through the banks' own
+frame-2, the layout of the current RTL, which is not signed off). Release 1.1
+(clean-5) had 534, 407 and 335 ps on ``clk`` and 112, 84 and 68 ps on
+``hclk``. The banks' registers are balanced to them through the banks' own
 trees. The two clocks are asynchronous and every crossing is inside the block.
 ``rst_n`` is asynchronous and must be held low for at least 16 ``clk`` cycles,
 ``hresetn`` is synchronous to ``hclk`` and must be held low for at least 4
@@ -315,3 +317,10 @@ SS and +3.2 ps at FF, both on ``tbl_done`` of ``u_bank3``, and ``scan_in[0]``
 of ``u_bank3`` has +18.4 ps at FF (``runs/bank_budgets.txt``); both levels
 give SIGNOFF PASS on that build. clean-5, the clean build of release 1.1,
 gives the same figures from the same files.
+
+The layout of the current RTL, frame-2, misses the setup budgets at SS on 23
+pins: the north banks' ``rd_data`` into the egress reader's north data station
+(worst -22.9 ps, ``rd_data[32]`` of ``u_bank0``) and ``tbl_done`` of
+``u_bank1`` and ``u_bank3`` (-22.5 and -5.6 ps). Every hold budget at FF is
+met (worst +1.5 ps). Until a build of the current RTL meets them, only
+release 1.1 holds every bank pin to its budget (``runs/frame-2.rst``).

@@ -442,8 +442,13 @@ LVT, with SLVT on at most 25% of the cells at each level.
 
 Port budgets count from the mean clock arrival at the level's own registers,
 as sign-off times them, so the top's insertion delay is not part of them. The
-top's tree holds every port register within 25 ps of that mean at SS, half of
-sign-off's bound, so the port registers' own mean lies within a few ps of it. Every
+top's tree gives a delay buffer to each port leaf whose registers arrive more
+than 25 ps before that mean at SS, and leaves the late ones as they are. In
+clean-5, the signed-off build of release 1.1, the south port registers arrive
+from 515.4 to 573.5 ps against a register mean of 534.1 ps at SS, up to
++39.4 ps, and up to +35.5 ps at FF. In frame-2, the layout of the current RTL,
+every port register lies within -20.8 to +7.3 ps of the mean at SS and
+-13.8 to +11.5 ps at FF. Both are inside sign-off's 50 ps. Every
 bank port is registered next to its pin, and every spine path to a bank pin
 has a station register, so each side of the boundary gets a share of one
 period.

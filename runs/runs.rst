@@ -217,3 +217,21 @@ The record of each run is the ``.rst`` file of its name.
      - bank +10.7, top +8.3, flat +8.3 (FF, sign-off)
      - 0
      - bank 0 / 15,137; top 0 / 82,782
+   * - frame-1
+     - both levels
+     - a458fd8 (make signoff at 1a71287)
+     - the top laid out again for the frame switch at the port boundary, the bank rebuilt from release 1.1's files: bank SIGNOFF PASS; top SIGNOFF FAIL on clock pin slew (65.0 ps at TT, 12 pins, one leaf of the egress FIFO's output clock) and record (wire length +5.4%); flat timing passes; bank budgets missed at SS (23 pins)
+     - bank +34.9, top +28.1, flat +28.1 (sign-off)
+     - 0
+     - bank +10.7, top +2.5, flat +2.5 (FF, sign-off)
+     - 0
+     - bank 0 / 15,137; top 0 / 82,782
+   * - frame-2
+     - top
+     - 782a912 (checks at 4820fa6)
+     - frame-1's routed repair round with the touch-up round's clock leaf swap: top SIGNOFF PASS (29 passed); clock pin slew 53.4 ps at TT; flat timing passes; bank budgets missed at SS on the same 23 pins (worst -22.9 ps), met at FF
+     - top +28.8, flat +28.8 (sign-off)
+     - 0
+     - top +2.5, flat +2.5 (FF, sign-off)
+     - 0
+     - top 0 / 82,782

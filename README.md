@@ -10,18 +10,29 @@ vertical spine of crossbars, stations, index generator, egress reader,
 transmit mapper and AHB-Lite slave) with four copies of the hardened bank
 partition `sdiv_bank`, each with two division lanes and ten SRAMs.
 
-![routed engine with its four banks, run clean-5](runs/clean-5_sdiv_engine.png)
+![routed engine with its four banks, run frame-2](runs/frame-2_sdiv_engine.png)
 
-**Release 1.1.** The design is signed off. `make signoff` in a fresh clone of
-commit 9ee64c7 (clean-5, `runs/clean-5.rst`) built both levels from their RTL
-to GDS and the hand-off views and ended SIGNED OFF after 5 hours 14 minutes:
-`sdiv_bank` gives SIGNOFF PASS with 28 checks passed and `sdiv_engine`, with
-its four hardened banks, with 29 (the rest not applicable), flat timing
-passes in both modes at SS and FF, and every own check passes on the routed
-netlists, the bank port budgets too. `signoff run --release` gives SIGNOFF
-PASS at both levels on that build (`runs/release-1.1.txt`). The RTL,
-constraints, flow and sign-off configuration of the release are those of
-commit 9ee64c7, whose flow is that of d7c4bcb.
+**Status.** The current RTL is not signed off. Since release 1.1 the transmit
+mapper takes a new frame only at the edge that transfers the last beat before
+it, so a second strobe up to that edge replaces the waiting set
+(`doc/interface.rst`, Frames; the bench run `frames` checks it over the last
+16 beats). Its layout, frame-2 (RTL of a458fd8, flow of 782a912,
+`runs/frame-2.rst`), gives SIGNOFF PASS at the top with 29 checks passed,
+and its bank, rebuilt from release 1.1's files, gave SIGNOFF PASS with 28 in
+frame-1. Flat timing passes in both modes at SS and FF, and the own checks
+pass but one: the top misses the bank port budgets at SS on 23 pins, worst by
+22.9 ps, on the north banks' read data into the egress reader's north data
+station and on two `tbl_done` pins. That miss stands in `signoff/pending`.
+`make signoff` was not run as one command on frame-2, whose steps after the
+layout ran side by side (`runs/frame-2.rst`), and no release run was made.
+
+**Release 1.1**, the last signed-off build, is the RTL before that change.
+`make signoff` in a fresh clone of commit 9ee64c7 (clean-5,
+`runs/clean-5.rst`) built both levels from their RTL to GDS and the hand-off
+views and ended SIGNED OFF after 5 hours 14 minutes, and `signoff run
+--release` gives SIGNOFF PASS at both levels on that build
+(`runs/release-1.1.txt`). In that RTL a second strobe in the last 16 beats
+before the transmit boundary did not replace the waiting set.
 
 Release 1.0 (clean-3, commit 0596898, `runs/clean-3.rst`) gave SIGNOFF PASS
 at both levels but missed the bank port budgets at the top (12 pins at SS,
@@ -41,30 +52,32 @@ starting utilization).
 
 ## Targets and results
 
-Every figure is from clean-5 (commit 9ee64c7), the build of release 1.1. Figures on paths through the SRAMs, and power and IR drop, rest on
-the SRAMs' typical-only views and the specification's SRAM power, and are
-estimates.
+The figures of the current RTL are from frame-2 (RTL of a458fd8, flow of
+782a912; `runs/frame-2.rst`) and, for the bank, from frame-1, whose bank is
+rebuilt from release 1.1's files and gives clean-5's figures. Figures on paths
+through the SRAMs, and power and IR drop, rest on the SRAMs' typical-only
+views and the specification's SRAM power, and are estimates.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| main clock | 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack at sign-off: bank +34.9 ps, top +9.7 ps; flat +9.7 ps | clean-5 |
-| hold at SS and FF | no negative slack | bank +10.7 ps (FF); top +8.3 ps (FF); flat +24.4 ps (SS), +8.3 ps (FF, both modes; +12.4 ps on paths inside the banks and +21.0 ps on paths across their boundary) | clean-5 |
-| sustained throughput | 8 bins per cycle | 8.000 | sign-off bench `workload`, clean-5 |
-| egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | sign-off bench `workload`, clean-5 |
-| bank size | about 22,000 cells as placed | 19,781 routed (planned size corrected to 17,000 before the trees) | clean-5 |
-| spine size | about 16,000 cells as placed | 28,467 routed (planned size corrected to 23,000 before the trees) | clean-5 |
-| engine size | about 104,000 cells and 40 SRAMs | 107,591 cells (28,467 and 4 x 19,781) and 40 SRAMs | clean-5 |
-| bank utilization | 56% starting | 55.98% | floorplan check, clean-5 |
-| partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, clean-5 |
-| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; met on clean-5: every pin at SS (worst +3.8 ps) and at FF (worst +3.2 ps, both `tbl_done` of `u_bank3`); missed on clean-3, the build of release 1.0: 12 pins at SS (worst -34.4 ps), 97 at FF (worst -41.9 ps) | `scripts/check_bank_budgets.sh`, clean-5 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, clean-5 |
-| routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | clean-5 |
-| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57%, fed at 32 modelled bumps a rail; 0.89% for both levels (estimates) | clean-5 |
-| clock pin slew | 60 ps at TT | 49.3 ps at sign-off; own measure at register clock pins 59.8 (SS), 49.3 (TT), 45.7 ps (FF), and 35.1, 24.5 and 19.0 ps at the banks' `clk` pins | clean-5, `reports/clock_slew.rpt` |
-| port register skew | 50 ps from the mean at SS | 39.5 ps at sign-off; own measure of the clock arrival at SS: north group 520.4 to 536.3 ps, south group 515.4 to 573.5 ps, around the registers' mean of 534.1 ps | clean-5 |
-| RTL coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, clean-5 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20; bank 29 of 30 (3 more proved equivalent) and 20 of 20, 28 of 30 by the bench alone | sign-off mutants, clean-5 |
-| scan | full scan, chains per clock | 14,077 scan flops on 12 chains (8 through the banks), all shifted in simulation of the routed netlists | `scripts/check_scan_shift.sh`, clean-5 |
+| main clock | 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack at sign-off: bank +34.9 ps, top +28.8 ps; flat +28.8 ps | frame-1 (bank), frame-2 |
+| hold at SS and FF | no negative slack | bank +10.7 ps (FF); top +2.5 ps (FF); flat +17.0 ps (SS), +2.5 ps (FF, both modes; +12.3 ps on paths inside the banks and +15.5 ps on paths across their boundary) | frame-1 (bank), frame-2 |
+| sustained throughput | 8 bins per cycle | 8.000 | sign-off bench `workload`, frame-2 |
+| egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | sign-off bench `workload`, frame-2 |
+| bank size | about 22,000 cells as placed | 19,781 routed (planned size corrected to 17,000 before the trees) | frame-1 |
+| spine size | about 16,000 cells as placed | 28,370 routed (planned size corrected to 23,000 before the trees) | frame-2 |
+| engine size | about 104,000 cells and 40 SRAMs | 107,494 cells (28,370 and 4 x 19,781) and 40 SRAMs | frame-2 |
+| bank utilization | 56% starting | 55.98% | floorplan check, frame-2 |
+| partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, frame-2 |
+| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; **missed** on frame-2 at SS on 23 pins (worst -22.9 ps, `rd_data[32]` of `u_bank0`), met at FF (worst +1.5 ps); met on clean-5, the build of release 1.1 (worst +3.8 ps at SS, +3.2 ps at FF; `runs/bank_budgets.txt`) | `scripts/check_bank_budgets.sh`, frame-2 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, frame-2 |
+| routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | frame-2 |
+| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57%, fed at 32 modelled bumps a rail (estimates) | frame-1 (bank), frame-2 |
+| clock pin slew | 60 ps at TT | 53.4 ps at sign-off; own measure at register clock pins 58.6 (SS), 53.4 (TT), 52.5 ps (FF), and 36.2, 25.4 and 19.9 ps at the banks' `clk` pins | frame-2, `reports/clock_slew.rpt` |
+| port register skew | 50 ps from the mean at SS | 20.8 ps at sign-off; own measure of the clock arrival at SS: north group 522.8 to 543.4 ps, south group 518.4 to 546.5 ps, around the registers' mean of 539.2 ps | frame-2 |
+| RTL coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, frame-1 (bank), frame-2 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20; bank 29 of 30 (3 more proved equivalent) and 20 of 20 | sign-off mutants, frame-1 (bank), frame-2 |
+| scan | full scan, chains per clock | 14,068 scan flops on 12 chains (8 through the banks), all shifted in simulation of the routed netlists | `scripts/check_scan_shift.sh`, frame-2 |
 
 ## Using the repository
 
@@ -92,7 +105,9 @@ checks on the routed netlists: the pin order of the bank copies, flat timing
 share, the IR-drop split and the floorplan check. It takes about five hours
 on 8 threads and fails unless both levels give SIGNOFF PASS and every own
 check passes. Its last run from a clean checkout, clean-5 (9ee64c7), took
-5 hours 14 minutes and ended SIGNED OFF (`runs/clean-5.rst`).
+5 hours 14 minutes and ended SIGNED OFF (`runs/clean-5.rst`). On the current
+RTL it last ran on frame-1 (commit 1a71287) and ended NOT SIGNED OFF on the
+clock pin slew, the record and the bank budgets (`runs/frame-1.rst`).
 
 The flow runs by stage and level, for example `make place BLOCK=sdiv_bank`
 (stages `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`,
