@@ -36,6 +36,10 @@ BLOCK_CLOCKS := build/sdiv_bank/views/sdiv_bank_SS_clock.csv build/sdiv_bank/vie
 BLOCK_GDS := build/sdiv_bank/6_final.gds
 # The top's last routed round may route every net again, so a touch-up round on its own extraction follows.
 FINAL_FROM := 5_touch
+# The touch-up round holds the bank outputs to their budgets as the flat budget check reads them.
+TOUCH_FLAT := $(BUILD_DIR)/5_eco_flat
+TOUCH_FLAT_INPUTS := build/sdiv_bank/6_final.v build/sdiv_bank/6_final.spef constraints/sdiv_bank.budgets.csv \
+  scripts/check_bank_budgets.tcl scripts/flat_session.tcl
 else
 $(error BLOCK must be sdiv_bank or sdiv_engine)
 endif
@@ -119,8 +123,15 @@ eco: route
 # register nearest the mean at every corner that the session holds)
 touch: eco
 	$(call stage,5_touch,$(BUILD_DIR)/5_touch.odb,$(BUILD_DIR)/5_eco.odb \
-	  $(COMMON) $(LIB)/extract.tcl $(LIB)/run_touch.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/touch.tcl $(SDC) $(BLOCK_VIEWS),\
+	  $(COMMON) $(LIB)/extract.tcl $(LIB)/run_touch.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/touch.tcl $(SDC) $(BLOCK_VIEWS) \
+	  $(TOUCH_FLAT_INPUTS),\
 	  STAGE=5_eco timeout 1h $(OPENROAD) $(LIB)/extract.tcl && \
+	  mkdir -p $(TOUCH_FLAT) && ln -sf ../5_eco.v $(TOUCH_FLAT)/6_final.v && ln -sf ../5_eco.spef $(TOUCH_FLAT)/6_final.spef && \
+	  rm -f $(TOUCH_FLAT)/func_SS.pins.csv && \
+	  PART=timing MODE=func CORNER=SS BUDGETS=constraints/sdiv_bank.budgets.csv BANK_DIR=build/sdiv_bank \
+	    TOP_DIR=$(TOUCH_FLAT) OUT_DIR=$(TOUCH_FLAT) timeout 30m sta -no_init -no_splash -exit -threads $(THREADS) \
+	    scripts/check_bank_budgets.tcl && \
+	  test -s $(TOUCH_FLAT)/func_SS.pins.csv && \
 	  CORNERS="SS TT FF" $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_touch.tcl)
 
 # Final database, DEF, netlist and SPEF, then timing of each mode at SS, TT and FF and the worst clock

@@ -19,6 +19,62 @@
 # corners of sign-off (Makefile), as the routed repair round does.
 read_flow_constraints
 set_max_fanout 10000 [current_design]
+
+# Bank outputs as the budget check reads them
+# The flow's output budget constraints (4_cts.budgets.sdc) take the bank's part up to its pin from
+# the bank's timing view, and the bank's mean from its clock view. The budget check times the banks
+# flat from their own netlists, reads the required time at the bank's output buffer, ahead of the
+# bank's own wire to the pin, and counts from the mean of the bank's registers. On frame-2 the flow's
+# slack at an output pin stood 9 to 58 ps above the check's margin (9 ps of it the mean), so the
+# round left 23 pins under their budgets that it read as met. The touch stage runs the check's SS
+# session on this round's extraction (5_eco_flat, Makefile), and each output constraint moves by the
+# difference at its pin where the flow reads more slack than the check.
+set output_budgets {}
+set channel [open $build_dir/4_cts.budgets.sdc]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_max_delay (\S+) -from \[get_pins \{(\S+)/clk\}\] -through \[get_pins \{(.*)\}\]$} $line -> value bank name]} {
+    dict set output_budgets $name [list $bank $value]
+  }
+}
+close $channel
+set flat_table $build_dir/5_eco_flat/func_SS.pins.csv
+set channel [open $flat_table]
+set columns [split [gets $channel] ,]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+if {[lrange $columns 0 9] ne {bank pin direction row side mean_ps time_ps outside_ps budget_ps margin_ps}} {
+  utl::error FLW 54 "$flat_table has an unexpected header"
+}
+set shifts {}
+set compared 0
+set moved 0
+set largest 0.0
+foreach line $lines {
+  lassign [split $line ,] bank name direction row side mean time outside budget margin
+  if {$direction ne "output" || $side ne "setup" || ![dict exists $output_budgets $name]} continue
+  if {![string is double -strict $margin]} continue
+  set slack [get_property [get_pins $name] slack_max]
+  if {abs($slack) > 1e4} {
+    utl::error FLW 55 "$name has a budget margin in $flat_table but no slack in the round"
+  }
+  incr compared
+  set shift [expr {$slack - $margin}]
+  if {$shift > 0} {
+    dict set shifts $name $shift
+  }
+}
+if {$compared != [dict size $output_budgets]} {
+  utl::error FLW 56 "$flat_table gives a margin for $compared of [dict size $output_budgets] budgeted bank outputs"
+}
+dict for {name shift} $shifts {
+  lassign [dict get $output_budgets $name] bank value
+  set_max_delay [format %.1f [expr {$value - $shift}]] -from [get_pins $bank/clk] -through [get_pins $name]
+  incr moved
+  set largest [expr {max($largest, $shift)}]
+}
+utl::report [format "Touch-up: %d of %d bank output constraints moved to the flat margin, by up to %.1f ps" \
+  $moved $compared $largest]
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
