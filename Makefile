@@ -34,10 +34,9 @@ STREAM_LEFS := build/sdiv_bank/views/sdiv_bank.lef
 # The bank's mean clock arrival from its clk pin, to which the tree brings the stations that face it
 BLOCK_CLOCKS := build/sdiv_bank/views/sdiv_bank_SS_clock.csv build/sdiv_bank/views/sdiv_bank_FF_clock.csv
 BLOCK_GDS := build/sdiv_bank/6_final.gds
-# The top's last routed round may route every net again, so a touch-up round on its own extraction follows.
+# The top's last routed round may route every net again, so touch-up rounds on their own extraction follow.
 FINAL_FROM := 5_touch
-# The touch-up round holds the bank outputs to their budgets as the flat budget check reads them.
-TOUCH_FLAT := $(BUILD_DIR)/5_eco_flat
+# The touch-up rounds hold the bank outputs to their budgets as the flat budget check reads them.
 TOUCH_FLAT_INPUTS := build/sdiv_bank/6_final.v build/sdiv_bank/6_final.spef constraints/sdiv_bank.budgets.csv \
   scripts/check_bank_budgets.tcl scripts/flat_session.tcl
 else
@@ -118,21 +117,26 @@ eco: route
 	  $(COMMON) $(LIB)/run_eco.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/eco.tcl $(SDC) $(BLOCK_VIEWS),\
 	  $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_eco.tcl)
 
-# Touch-up round on the extraction of the repaired database, with the edits in flow/BLOCK/touch.tcl, timed
+# Touch-up rounds on the extraction of the repaired database, with the edits in flow/BLOCK/touch.tcl, timed
 # at the three corners of sign-off and of the final report (the input and output delays count from the
-# register nearest the mean at every corner that the session holds)
-touch: eco
-	$(call stage,5_touch,$(BUILD_DIR)/5_touch.odb,$(BUILD_DIR)/5_eco.odb \
-	  $(COMMON) $(LIB)/extract.tcl $(LIB)/run_touch.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl $(OWN)/route.tcl $(OWN)/touch.tcl $(SDC) $(BLOCK_VIEWS) \
-	  $(TOUCH_FLAT_INPUTS),\
-	  STAGE=5_eco timeout 1h $(OPENROAD) $(LIB)/extract.tcl && \
-	  mkdir -p $(TOUCH_FLAT) && ln -sf ../5_eco.v $(TOUCH_FLAT)/6_final.v && ln -sf ../5_eco.spef $(TOUCH_FLAT)/6_final.spef && \
-	  rm -f $(TOUCH_FLAT)/func_SS.pins.csv && \
+# register nearest the mean at every corner that the session holds). Each round first runs the bank
+# budget check's SS session on its input, and a second round repairs what the first one's routes moved.
+TOUCH_INPUTS := $(COMMON) $(LIB)/extract.tcl $(LIB)/run_touch.tcl $(LIB)/eco_loop.sh $(OWN)/place.tcl $(OWN)/clock.tcl \
+  $(OWN)/route.tcl $(OWN)/touch.tcl $(SDC) $(BLOCK_VIEWS) $(TOUCH_FLAT_INPUTS)
+define touch_round
+	STAGE=$(1) timeout 1h $(OPENROAD) $(LIB)/extract.tcl && \
+	  mkdir -p $(BUILD_DIR)/$(1)_flat && ln -sf ../$(1).v $(BUILD_DIR)/$(1)_flat/6_final.v && \
+	  ln -sf ../$(1).spef $(BUILD_DIR)/$(1)_flat/6_final.spef && rm -f $(BUILD_DIR)/$(1)_flat/func_SS.pins.csv && \
 	  PART=timing MODE=func CORNER=SS BUDGETS=constraints/sdiv_bank.budgets.csv BANK_DIR=build/sdiv_bank \
-	    TOP_DIR=$(TOUCH_FLAT) OUT_DIR=$(TOUCH_FLAT) timeout 30m sta -no_init -no_splash -exit -threads $(THREADS) \
-	    scripts/check_bank_budgets.tcl && \
-	  test -s $(TOUCH_FLAT)/func_SS.pins.csv && \
-	  CORNERS="SS TT FF" $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_touch.tcl)
+	    TOP_DIR=$(BUILD_DIR)/$(1)_flat OUT_DIR=$(BUILD_DIR)/$(1)_flat timeout 30m sta -no_init -no_splash -exit \
+	    -threads $(THREADS) scripts/check_bank_budgets.tcl && \
+	  test -s $(BUILD_DIR)/$(1)_flat/func_SS.pins.csv && \
+	  TOUCH_FROM=$(1) TOUCH_TO=$(2) CORNERS="SS TT FF" $(LIB)/eco_loop.sh timeout $(STAGE_TIMEOUT) $(OPENROAD) $(LIB)/run_touch.tcl
+endef
+
+touch: eco
+	$(call stage,5_touch_1,$(BUILD_DIR)/5_touch_1.odb,$(BUILD_DIR)/5_eco.odb $(TOUCH_INPUTS),$(call touch_round,5_eco,5_touch_1))
+	$(call stage,5_touch,$(BUILD_DIR)/5_touch.odb,$(BUILD_DIR)/5_touch_1.odb $(TOUCH_INPUTS),$(call touch_round,5_touch_1,5_touch))
 
 # Final database, DEF, netlist and SPEF, then timing of each mode at SS, TT and FF and the worst clock
 # slew at each corner

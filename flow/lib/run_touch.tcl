@@ -1,21 +1,24 @@
 # Stage 5.3: touch-up round on the repaired, routed database, judged on its own extracted parasitics
-# (STAGE=5_eco flow/lib/extract.tcl writes them). The round before it may route every net again
+# (STAGE=TOUCH_FROM flow/lib/extract.tcl writes them). TOUCH_FROM and TOUCH_TO name the database that
+# the round reads and the one that it writes, so that a second round can follow the first. The round before it may route every net again
 # (flow/lib/run_eco.tcl), which moves slews that it repaired on the older wires: in eco-2, one pin came
 # out at 322 ps against 320 after such a reroute. This round repairs what the routed wires show, with
 # the edits in flow/BLOCK/touch.tcl, and routes again only the nets that it changed.
 source [file dirname [info script]]/setup.tcl
 
-load_stage $build_dir/5_eco.odb
+set touch_from $::env(TOUCH_FROM)
+set touch_to $::env(TOUCH_TO)
+load_stage $build_dir/$touch_from.odb
 set ::clock_tree_built 1
 read_flow_constraints
 foreach corner [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS FF"}] {
-  read_spef -corner $corner $build_dir/5_eco.spef
+  read_spef -corner $corner $build_dir/$touch_from.spef
 }
 source $flow_dir/$block_name/place.tcl
 source $flow_dir/$block_name/clock.tcl
 source $flow_dir/$block_name/route.tcl
 set block [ord::get_db_block]
-set log_file $build_dir/logs/5_touch.log
+set log_file $build_dir/logs/$touch_to.log
 set log_offset [expr {[file exists $log_file] ? [file size $log_file] : 0}]
 
 # The router can stop with DRT-1231 on a pin that the round did not touch: in a trial on eco-2's
@@ -101,10 +104,10 @@ foreach net [lsort -unique $avoided_nets] {
   incr changed
 }
 utl::report "Touch-up: $changed nets changed, [llength [lsort -unique $avoided_nets]] of them on cells named in $avoid_file"
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_touch_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/${touch_to}_congestion.rpt
 if {$changed} {
   set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
-  if {[catch {detailed_route -output_drc $build_dir/reports/5_touch_drc.rpt -verbose 1 {*}$iterations} message]} {
+  if {[catch {detailed_route -output_drc $build_dir/reports/${touch_to}_drc.rpt -verbose 1 {*}$iterations} message]} {
     # The logger writes the router's message to this session's part of the stage log before it stops.
     if {![file readable $log_file]} {
       utl::error FLW 51 "the router stopped and its log $log_file cannot be read"
@@ -123,14 +126,14 @@ if {$changed} {
     error $message
   }
   # The router ends after its last pass whether or not it is clean.
-  set channel [open $build_dir/reports/5_touch_drc.rpt]
+  set channel [open $build_dir/reports/${touch_to}_drc.rpt]
   set markers [regexp -all {violation type} [read $channel]]
   close $channel
   if {$markers} {
-    utl::error FLW 48 "detailed route left $markers violations (reports/5_touch_drc.rpt)"
+    utl::error FLW 48 "detailed route left $markers violations (reports/${touch_to}_drc.rpt)"
   }
 }
 if {![design_is_routed]} {
   utl::error FLW 49 "nets are left unrouted after the touch-up round"
 }
-write_stage 5_touch
+write_stage $touch_to

@@ -27,8 +27,13 @@ set_max_fanout 10000 [current_design]
 # bank's own wire to the pin, and counts from the mean of the bank's registers. On frame-2 the flow's
 # slack at an output pin stood 9 to 58 ps above the check's margin (9 ps of it the mean), so the
 # round left 23 pins under their budgets that it read as met. The touch stage runs the check's SS
-# session on this round's extraction (5_eco_flat, Makefile), and each output constraint moves by the
+# session on the extraction of the round's input (Makefile), and each output constraint moves by the
 # difference at its pin where the flow reads more slack than the check.
+# On frame-3, with one round, the routes that the round changed moved the north banks' read data
+# paths that it left alone by up to 34 ps (rd_data[33] of u_bank1 from +21.8 to -12.5 ps), along
+# wires of up to 35 fF on a BUFx3. So the outputs get 10 ps beyond the round's setup margin, and a
+# second round repairs what the first one's routes moved.
+set output_margin 10
 set output_budgets {}
 set channel [open $build_dir/4_cts.budgets.sdc]
 foreach line [split [read $channel] \n] {
@@ -37,7 +42,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-set flat_table $build_dir/5_eco_flat/func_SS.pins.csv
+set flat_table $build_dir/${touch_from}_flat/func_SS.pins.csv
 set channel [open $flat_table]
 set columns [split [gets $channel] ,]
 set lines [split [string trim [read $channel]] \n]
@@ -58,22 +63,21 @@ foreach line $lines {
     utl::error FLW 55 "$name has a budget margin in $flat_table but no slack in the round"
   }
   incr compared
-  set shift [expr {$slack - $margin}]
-  if {$shift > 0} {
-    dict set shifts $name $shift
-  }
+  dict set shifts $name [expr {max(0.0, $slack - $margin)}]
 }
 if {$compared != [dict size $output_budgets]} {
   utl::error FLW 56 "$flat_table gives a margin for $compared of [dict size $output_budgets] budgeted bank outputs"
 }
 dict for {name shift} $shifts {
   lassign [dict get $output_budgets $name] bank value
-  set_max_delay [format %.1f [expr {$value - $shift}]] -from [get_pins $bank/clk] -through [get_pins $name]
-  incr moved
+  set_max_delay [format %.1f [expr {$value - $shift - $output_margin}]] -from [get_pins $bank/clk] -through [get_pins $name]
+  if {$shift > 0} {
+    incr moved
+  }
   set largest [expr {max($largest, $shift)}]
 }
-utl::report [format "Touch-up: %d of %d bank output constraints moved to the flat margin, by up to %.1f ps" \
-  $moved $compared $largest]
+utl::report [format "Touch-up: %d of %d bank output constraints moved to the flat margin, by up to %.1f ps, and all by %.0f ps more" \
+  $moved $compared $largest $output_margin]
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
