@@ -30,12 +30,12 @@ sdiv_engine,core_area_um2,82782.1
 sdiv_engine,die_area_um2,83228.4
 sdiv_engine,excepted_endpoints,642
 sdiv_engine,exceptions,16
-sdiv_engine,hold_slack_ns,0.004378
+sdiv_engine,hold_slack_ns,0.00295
 sdiv_engine,max_delays_ns,13.1
 sdiv_engine,period_ns,1
 sdiv_engine,power_mw,347.321
 sdiv_engine,read_latency_spread_cycles,0
-sdiv_engine,setup_slack_ns,0.010024
+sdiv_engine,setup_slack_ns,0.03006
 sdiv_engine,synth_cells,21723
 sdiv_engine,timed_endpoints,28966
 sdiv_engine,wire_length_um,406371
