@@ -208,6 +208,6 @@ the receive side's queue through the new RTL edge by edge.
      - The count of untransferred beats adds a symbol one edge after its
        take, so ``tx_ready`` reaches only the take registers. The
        specification lists the path.
-     - sign-off ``slack`` at the top: on frame-2 the take registers are
-       off the worst paths, and the worst setup path, +28.8 ps at SS, is
+     - sign-off ``slack`` at the top: on frame-5 the take registers are
+       off the worst paths, and the worst setup path, +30.1 ps at SS, is
        ``tx_ready`` into the transmit skid, as before

@@ -245,26 +245,26 @@ below, taken from the level's own reports.
 Layout pictures
 ---------------
 
-.. figure:: ../runs/frame-2_sdiv_engine.png
+.. figure:: ../runs/frame-4_sdiv_engine.png
    :width: 250
 
-   The top, run frame-2, metal M2 to M7: the four bank copies at the west and
+   The top, run frame-4, metal M2 to M7: the four bank copies at the west and
    east edges under their dense M7 straps, and the spine between them.
 
 .. figure:: ../runs/clean-3_sdiv_bank.png
    :width: 250
 
    The bank, run clean-3: the two SRAM columns, the logic channel between
-   them and the port strip along the east edge. The bank of frame-2 was
+   them and the port strip along the east edge. The bank of frame-4 was
    built again from the same files and gives the same tables.
 
 Measured figures
 ----------------
 
 The tables below are written by ``scripts/floorplan_record.sh`` from the
-routed databases of frame-2, the layout of the current RTL, which is not
-signed off (``make floorplan-record RUN=frame-2`` in that build). The bank of
-frame-2 was built again from the files of clean-3's bank,
+routed databases of frame-4, the signed-off layout of the current RTL
+(``make floorplan-record RUN=frame-4`` in that build). The bank of
+frame-4 was built again from the files of clean-3's bank,
 gives its tables and sign-off figures, and has the outline of route-2,
 and 22 of its M6 pins moved by up to 0.9 um to clear the M6 straps.
 

@@ -102,9 +102,9 @@ Clocks and resets
    * - ``clk``
      - 1.0 ns, 10 ns
      - 6,536 in the spine
-     - 539 ps
-     - 412 ps
-     - 339 ps
+     - 540 ps
+     - 413 ps
+     - 340 ps
    * - ``hclk``
      - 2.5 ns, 10 ns
      - 177 in the AHB slave and its side of the crossing
@@ -114,7 +114,7 @@ Clocks and resets
 
 The insertion delays are the mean arrival at the spine's register clock pins,
 from the clock port, on the routed top with extracted parasitics (run
-frame-2, the layout of the current RTL, which is not signed off). Release 1.1
+frame-4, the signed-off layout of the current RTL). Release 1.1
 (clean-5) had 534, 407 and 335 ps on ``clk`` and 112, 84 and 68 ps on
 ``hclk``. The banks' registers are balanced to them through the banks' own
 trees. The two clocks are asynchronous and every crossing is inside the block.
@@ -286,7 +286,7 @@ met them, with 17.0 ps left at SS and 0.6 ps at FF. The bank of clean-3 (the
 build of release 1.0) was built and signed off to them, but the top built on
 it did not keep them: 12 pins missed at SS, worst ``sym_addr[1]`` of
 ``u_bank3`` at 234.4 ps against 200, and 97 at FF, worst ``tbl_done`` of
-``u_bank2`` at 41.9 ps short of its hold budget (``runs/bank_budgets.txt``),
+``u_bank2`` at 41.9 ps short of its hold budget (``runs/clean-3.rst``),
 because the top's station registers were clocked up to 93 ps after the banks
 they face and its flow timed the banks through their own timing views.
 
@@ -314,13 +314,22 @@ within 5 ps before the top's mean, hold repair keeps the setup margin, and
 the touch-up round reads the port constraints after its extraction. On
 touch-2 (d7c4bcb) every pin of every copy meets its budget: worst +3.8 ps at
 SS and +3.2 ps at FF, both on ``tbl_done`` of ``u_bank3``, and ``scan_in[0]``
-of ``u_bank3`` has +18.4 ps at FF (``runs/bank_budgets.txt``); both levels
+of ``u_bank3`` has +18.4 ps at FF (``runs/clean-5.rst``); both levels
 give SIGNOFF PASS on that build. clean-5, the clean build of release 1.1,
 gives the same figures from the same files.
 
-The layout of the current RTL, frame-2, misses the setup budgets at SS on 23
-pins: the north banks' ``rd_data`` into the egress reader's north data station
-(worst -22.9 ps, ``rd_data[32]`` of ``u_bank0``) and ``tbl_done`` of
-``u_bank1`` and ``u_bank3`` (-22.5 and -5.6 ps). Every hold budget at FF is
-met (worst +1.5 ps). Until a build of the current RTL meets them, only
-release 1.1 holds every bank pin to its budget (``runs/frame-2.rst``).
+The layout of the current RTL first missed the setup budgets at SS on 23 pins
+(frame-2), all outputs and most of them read data into the egress reader's
+north data station, which the flow read as met. The flow counts an output from
+the arrival at the pin in the bank's timing view and from the mean in its
+clock view, while the check counts from the mean of the bank's registers timed
+flat, about 9 ps later, and reads the required time at the bank's output
+buffer, so the bank's own wire to its pin counts against the top
+(``runs/frame-3.rst``). The top's touch-up stage therefore runs the check's SS
+session on its input and moves each output constraint to the check's margin,
+with 10 ps more. It runs two rounds, because the nets that a round routes
+again add coupled wire to the read data nets beside them (up to 34 ps on
+frame-3). On frame-4 (1e0e654) every pin of every copy meets its budget: worst
++5.2 ps at SS on ``rd_data[6]`` of ``u_bank0`` and +0.8 ps at FF on
+``tbl_wdata[14]`` of ``u_bank2`` (``runs/frame-4.rst``,
+``runs/bank_budgets.txt``).

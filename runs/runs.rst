@@ -235,3 +235,30 @@ The record of each run is the ``.rst`` file of its name.
      - top +2.5, flat +2.5 (FF, sign-off)
      - 0
      - top 0 / 82,782
+   * - frame-3
+     - both levels
+     - eb965e2
+     - frame-2's routed repair round, touch-up round on the flat budget check's margins at the bank outputs; make signoff: SIGNOFF PASS at both levels, flat timing and every own check but the bank budgets, missed at SS on 7 pins (worst -12.5 ps, north read data moved by the round's own routes)
+     - bank +34.9, top +28.1, flat +28.1 (sign-off)
+     - 0
+     - bank +10.7, top +2.5, flat +2.5 (FF, sign-off)
+     - 0
+     - bank 0 / 15,137; top 0 / 82,782
+   * - frame-4
+     - both levels
+     - 1e0e654
+     - frame-2's routed repair round, two touch-up rounds on the flat budget check's margins with 10 ps more at the bank outputs; make signoff: bank SIGNOFF PASS, top SIGNOFF FAIL on the record alone (setup +30.1 ps against +10.0 ps recorded), flat timing, the bank budgets (worst +5.2 ps at SS, +0.8 ps at FF) and every own check pass
+     - bank +34.9, top +30.1, flat +30.1 (sign-off)
+     - 0
+     - bank +10.7, top +3.0, flat +3.0 (FF, sign-off)
+     - 0
+     - bank 0 / 15,137; top 0 / 82,782
+   * - frame-5
+     - both levels
+     - 0645f0b
+     - make signoff on frame-4's layout (every layout stage up to date) with the record's slack renewed: SIGNED OFF
+     - bank +34.9, top +30.1, flat +30.1 (sign-off)
+     - 0
+     - bank +10.7, top +3.0, flat +3.0 (FF, sign-off)
+     - 0
+     - bank 0 / 15,137; top 0 / 82,782

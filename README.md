@@ -10,26 +10,29 @@ vertical spine of crossbars, stations, index generator, egress reader,
 transmit mapper and AHB-Lite slave) with four copies of the hardened bank
 partition `sdiv_bank`, each with two division lanes and ten SRAMs.
 
-![routed engine with its four banks, run frame-2](runs/frame-2_sdiv_engine.png)
+![routed engine with its four banks, run frame-4](runs/frame-4_sdiv_engine.png)
 
-**Status.** The current RTL is not signed off. Since release 1.1 the transmit
-mapper takes a new frame only at the edge that transfers the last beat before
-it, so a second strobe up to that edge replaces the waiting set
-(`doc/interface.rst`, Frames; the bench run `frames` checks it over the last
-16 beats). Its layout, frame-2 (RTL of a458fd8, flow of 782a912,
-`runs/frame-2.rst`), gives SIGNOFF PASS at the top with 29 checks passed,
-and its bank, rebuilt from release 1.1's files, gave SIGNOFF PASS with 28 in
-frame-1. Flat timing passes in both modes at SS and FF, and the own checks
-pass but one: the top misses the bank port budgets at SS on 23 pins, worst by
-22.9 ps, on the north banks' read data into the egress reader's north data
-station and on two `tbl_done` pins. That miss stands in `signoff/pending`.
-`make signoff` was not run as one command on frame-2, whose steps after the
-layout ran side by side (`runs/frame-2.rst`), and no release run was made.
+**Status.** The current RTL is signed off (`runs/frame-4.rst`,
+`runs/frame-5.rst`).
+Since release 1.1 the transmit mapper takes a new frame only at the edge that
+transfers the last beat before it, so a second strobe up to that edge
+replaces the waiting set (`doc/interface.rst`, Frames; the bench run `frames`
+checks it over the last 16 beats). `make signoff` at commit 0645f0b (frame-5)
+ended SIGNED OFF: SIGNOFF PASS at both levels (bank 28 checks passed, top 29),
+flat timing in both modes at SS and FF, the bank port budgets and every own
+check. Its layout stages were found up to date, by their content hashes, in
+the build of frame-4, where `make signoff` at 1e0e654 had laid out the top's
+two touch-up rounds on frame-1's routed repair round and failed only on the
+top's record (setup slack +30.1 ps against the +10.0 ps recorded from
+clean-3, renewed in 0645f0b). The bank is rebuilt from release 1.1's files.
+`signoff run --release` gives SIGNOFF PASS at both levels on that layout
+(`runs/release-frame-4.txt`). No clean checkout of the current RTL has been
+built from the RTL to GDS in one run yet.
 
-**Release 1.1**, the last signed-off build, is the RTL before that change.
-`make signoff` in a fresh clone of commit 9ee64c7 (clean-5,
-`runs/clean-5.rst`) built both levels from their RTL to GDS and the hand-off
-views and ended SIGNED OFF after 5 hours 14 minutes, and `signoff run
+**Release 1.1**, the last build made from a clean checkout, is the RTL
+before that change. `make signoff` in a fresh clone of commit 9ee64c7
+(clean-5, `runs/clean-5.rst`) built both levels from their RTL to GDS and the
+hand-off views and ended SIGNED OFF after 5 hours 14 minutes, and `signoff run
 --release` gives SIGNOFF PASS at both levels on that build
 (`runs/release-1.1.txt`). In that RTL a second strobe in the last 16 beats
 before the transmit boundary did not replace the waiting set.
@@ -52,32 +55,32 @@ starting utilization).
 
 ## Targets and results
 
-The figures of the current RTL are from frame-2 (RTL of a458fd8, flow of
-782a912; `runs/frame-2.rst`) and, for the bank, from frame-1, whose bank is
-rebuilt from release 1.1's files and gives clean-5's figures. Figures on paths
+The figures of the current RTL are from frame-4 (the layout of 1e0e654;
+`runs/frame-4.rst`) and its sign-off in frame-5 (0645f0b), where the bank,
+rebuilt from release 1.1's files, gives clean-5's figures. Figures on paths
 through the SRAMs, and power and IR drop, rest on the SRAMs' typical-only
 views and the specification's SRAM power, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack at sign-off: bank +34.9 ps, top +28.8 ps; flat +28.8 ps | frame-1 (bank), frame-2 |
-| hold at SS and FF | no negative slack | bank +10.7 ps (FF); top +2.5 ps (FF); flat +17.0 ps (SS), +2.5 ps (FF, both modes; +12.3 ps on paths inside the banks and +15.5 ps on paths across their boundary) | frame-1 (bank), frame-2 |
-| sustained throughput | 8 bins per cycle | 8.000 | sign-off bench `workload`, frame-2 |
-| egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | sign-off bench `workload`, frame-2 |
-| bank size | about 22,000 cells as placed | 19,781 routed (planned size corrected to 17,000 before the trees) | frame-1 |
-| spine size | about 16,000 cells as placed | 28,370 routed (planned size corrected to 23,000 before the trees) | frame-2 |
-| engine size | about 104,000 cells and 40 SRAMs | 107,494 cells (28,370 and 4 x 19,781) and 40 SRAMs | frame-2 |
-| bank utilization | 56% starting | 55.98% | floorplan check, frame-2 |
-| partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, frame-2 |
-| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; **missed** on frame-2 at SS on 23 pins (worst -22.9 ps, `rd_data[32]` of `u_bank0`), met at FF (worst +1.5 ps); met on clean-5, the build of release 1.1 (worst +3.8 ps at SS, +3.2 ps at FF; `runs/bank_budgets.txt`) | `scripts/check_bank_budgets.sh`, frame-2 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, frame-2 |
-| routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | frame-2 |
-| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57%, fed at 32 modelled bumps a rail (estimates) | frame-1 (bank), frame-2 |
-| clock pin slew | 60 ps at TT | 53.4 ps at sign-off; own measure at register clock pins 58.6 (SS), 53.4 (TT), 52.5 ps (FF), and 36.2, 25.4 and 19.9 ps at the banks' `clk` pins | frame-2, `reports/clock_slew.rpt` |
-| port register skew | 50 ps from the mean at SS | 20.8 ps at sign-off; own measure of the clock arrival at SS: north group 522.8 to 543.4 ps, south group 518.4 to 546.5 ps, around the registers' mean of 539.2 ps | frame-2 |
-| RTL coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, frame-1 (bank), frame-2 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20; bank 29 of 30 (3 more proved equivalent) and 20 of 20 | sign-off mutants, frame-1 (bank), frame-2 |
-| scan | full scan, chains per clock | 14,068 scan flops on 12 chains (8 through the banks), all shifted in simulation of the routed netlists | `scripts/check_scan_shift.sh`, frame-2 |
+| main clock | 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack at sign-off: bank +34.9 ps, top +30.1 ps; flat +30.1 ps | frame-5 |
+| hold at SS and FF | no negative slack | bank +10.7 ps (FF); top +3.0 ps (FF); flat +17.5 ps (SS), +3.0 ps (FF, both modes; +12.3 ps on paths inside the banks and +15.1 ps on paths across their boundary) | frame-5 |
+| sustained throughput | 8 bins per cycle | 8.000 | sign-off bench `workload`, frame-5 |
+| egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | sign-off bench `workload`, frame-5 |
+| bank size | about 22,000 cells as placed | 19,781 routed (planned size corrected to 17,000 before the trees) | frame-5 |
+| spine size | about 16,000 cells as placed | 28,371 routed (planned size corrected to 23,000 before the trees) | frame-4 |
+| engine size | about 104,000 cells and 40 SRAMs | 107,495 cells (28,371 and 4 x 19,781) and 40 SRAMs | frame-4 |
+| bank utilization | 56% starting | 55.98% | floorplan check, frame-5 |
+| partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, frame-5 |
+| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; met at SS (worst +5.2 ps, `rd_data[6]` of `u_bank0`) and at FF (worst +0.8 ps, `tbl_wdata[14]` of `u_bank2`; `runs/bank_budgets.txt`) | `scripts/check_bank_budgets.sh`, frame-5 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, frame-5 |
+| routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | frame-4 |
+| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57%, fed at 32 modelled bumps a rail (estimates) | frame-5 |
+| clock pin slew | 60 ps at TT | 53.4 ps at sign-off; own measure at register clock pins 58.6 (SS), 53.4 (TT), 52.5 ps (FF), and 36.2, 25.4 and 19.9 ps at the banks' `clk` pins | frame-5, `reports/clock_slew.rpt` of frame-4 |
+| port register skew | 50 ps from the mean at SS | 20.8 ps at sign-off; own measure of the clock arrival at SS: north group 523.9 to 544.4 ps, south group 519.3 to 547.5 ps, around the registers' mean of 540.1 ps | frame-5, floorplan record of frame-4 |
+| RTL coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, frame-5 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20; bank 29 of 30 (3 more proved equivalent) and 20 of 20 | sign-off mutants, frame-5 |
+| scan | full scan, chains per clock | 14,068 scan flops on 12 chains (8 through the banks), all shifted in simulation of the routed netlists | `scripts/check_scan_shift.sh`, frame-5 |
 
 ## Using the repository
 
@@ -102,17 +105,18 @@ checks on the routed netlists: the pin order of the bank copies, flat timing
 (`scripts/flat_timing.sh`), the bank port budgets
 (`scripts/check_bank_budgets.sh`), the scan shift simulation
 (`scripts/check_scan_shift.sh`), the four-state reset simulation, the SLVT
-share, the IR-drop split and the floorplan check. It takes about five hours
+share, the IR-drop split and the floorplan check. It takes about six hours
 on 8 threads and fails unless both levels give SIGNOFF PASS and every own
 check passes. Its last run from a clean checkout, clean-5 (9ee64c7), took
-5 hours 14 minutes and ended SIGNED OFF (`runs/clean-5.rst`). On the current
-RTL it last ran on frame-1 (commit 1a71287) and ended NOT SIGNED OFF on the
-clock pin slew, the record and the bank budgets (`runs/frame-1.rst`).
+5 hours 14 minutes and ended SIGNED OFF (`runs/clean-5.rst`), with one
+touch-up round at the top where there are two now. On the current RTL it last
+ran on frame-5 (0645f0b), with the layout stages up to date from frame-4, and
+ended SIGNED OFF (`runs/frame-5.rst`).
 
 The flow runs by stage and level, for example `make place BLOCK=sdiv_bank`
 (stages `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`,
-`touch` at the top, `final`, `gds`, `views`), with each stage saved in `build/<level>/` and
-redone only when the content of its inputs changes. The integration notes
+`touch` at the top, `final`, `gds`, `views`), with each stage saved in
+`build/<level>/` and redone only when the content of its inputs changes. The integration notes
 (`doc/integration.rst`) list the hand-off views and the partition budgets,
 and the floorplan record (`doc/floorplan.rst`) gives the outline, macros,
 channels, pins, grids and clock figures of both levels; its tables are
