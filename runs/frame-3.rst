@@ -48,8 +48,8 @@ its extraction, runs the SS session of the budget check on it, and the round
 moves each bank output's constraint by the flow's slack less the check's
 margin at that pin, where that is positive. On frame-2's final database this
 reads the 23 misses exactly, and resize-only repair at the round's 10 ps
-margin took them all to +8.1 ps or more on estimates, but for
-``rd_data[6]`` of ``u_bank0`` at +0.4 ps behind its wires.
+margin took every output to +8.1 ps or more on estimates but ``rd_data[6]``
+of ``u_bank0``, which stayed at +0.4 ps behind its wires.
 
 frame-3 took frame-2's ``build/`` up to the routed repair round (stage hashes
 up to date) and ran ``make signoff`` in a fresh clone of eb965e2 at 8 threads
