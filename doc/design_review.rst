@@ -100,8 +100,8 @@ First review
        registers, so insertion delay is outside them. The integration notes
        give the insertion delay.
      - sign-off ``slack`` and ``clocks`` (port skew) at the top. In
-       clean-5, the build of release 1.1, both pass (setup +9.7 ps, port
-       skew 39.5 ps at SS against 50 ps).
+       clean-6, the signed-off build, both pass (setup +30.1 ps, port
+       skew 20.8 ps at SS against 50 ps).
    * - R9
      - The bank's unit estimates add up to 15,700 cells, 29% under the
        planned 22,000, so an outline from the plan's area would start below
@@ -208,6 +208,6 @@ the receive side's queue through the new RTL edge by edge.
      - The count of untransferred beats adds a symbol one edge after its
        take, so ``tx_ready`` reaches only the take registers. The
        specification lists the path.
-     - sign-off ``slack`` at the top: on frame-5 the take registers are
+     - sign-off ``slack`` at the top: on clean-6 the take registers are
        off the worst paths, and the worst setup path, +30.1 ps at SS, is
        ``tx_ready`` into the transmit skid, as before

@@ -196,9 +196,10 @@ route-4 on):
   one of its net.
 
 On the placed database of route-3 this grid read 0.57% on VDD and 0.56% on VSS
-(``runs/grid-1.rst``), and sign-off of the routed route-4 read the same;
-sign-off of clean-5, the build of release 1.1, read 0.57% (the IR-split check adds the bank's 0.32% for 0.89%). These are estimates, since the SRAMs' power is the specification's
-figure.
+(``runs/grid-1.rst``), and sign-off of the routed route-4 read the same.
+Sign-off of clean-6, the signed-off build, reads 0.57%, and the IR-split check
+adds the bank's 0.32% for 0.89%. These are estimates, since the SRAMs' power
+is the specification's figure.
 
 The SoC's flip-chip bumps are on a 50 um array, with one VDD and one VSS bump
 in every 50 um cell, staggered by half a cell. Each is a 16 um pad, and a bump
@@ -245,27 +246,27 @@ below, taken from the level's own reports.
 Layout pictures
 ---------------
 
-.. figure:: ../runs/frame-4_sdiv_engine.png
+.. figure:: ../runs/clean-6_sdiv_engine.png
    :width: 250
 
-   The top, run frame-4, metal M2 to M7: the four bank copies at the west and
+   The top, run clean-6, metal M2 to M7: the four bank copies at the west and
    east edges under their dense M7 straps, and the spine between them.
 
 .. figure:: ../runs/clean-3_sdiv_bank.png
    :width: 250
 
    The bank, run clean-3: the two SRAM columns, the logic channel between
-   them and the port strip along the east edge. The bank of frame-4 was
-   built again from the same files and gives the same tables.
+   them and the port strip along the east edge. The bank of clean-6 is
+   built from the same files and gives the same tables.
 
 Measured figures
 ----------------
 
 The tables below are written by ``scripts/floorplan_record.sh`` from the
-routed databases of frame-4, the signed-off layout of the current RTL
-(``make floorplan-record RUN=frame-4`` in that build). The bank of
-frame-4 was built again from the files of clean-3's bank,
-gives its tables and sign-off figures, and has the outline of route-2,
-and 22 of its M6 pins moved by up to 0.9 um to clear the M6 straps.
+routed databases of clean-6, the signed-off build
+(``make floorplan-record RUN=clean-6`` in that build). The bank of clean-6 is
+built from the files of clean-3's bank and gives its tables and sign-off
+figures. It has the outline of route-2, with 22 of its M6 pins moved by up to
+0.9 um to clear the M6 straps.
 
 .. include:: floorplan_generated.rst

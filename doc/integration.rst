@@ -114,13 +114,11 @@ Clocks and resets
 
 The insertion delays are the mean arrival at the spine's register clock pins,
 from the clock port, on the routed top with extracted parasitics (run
-frame-4, the signed-off layout of the current RTL). Release 1.1
-(clean-5) had 534, 407 and 335 ps on ``clk`` and 112, 84 and 68 ps on
-``hclk``. The banks' registers are balanced to them through the banks' own
-trees. The two clocks are asynchronous and every crossing is inside the block.
-``rst_n`` is asynchronous and must be held low for at least 16 ``clk`` cycles,
-``hresetn`` is synchronous to ``hclk`` and must be held low for at least 4
-``hclk`` cycles (``doc/interface.rst``).
+clean-6, the signed-off build). The banks' registers are balanced to them
+through the banks' own trees. The two clocks are asynchronous and every
+crossing is inside the block. ``rst_n`` is asynchronous and must be held
+low for at least 16 ``clk`` cycles, ``hresetn`` is synchronous to ``hclk``
+and must be held low for at least 4 ``hclk`` cycles (``doc/interface.rst``).
 
 Port budgets
 ------------
@@ -280,56 +278,37 @@ complete. ``tests/cases/bank_budgets_bad/run.sh`` shows it failing on four bad
 tables and on a bank without parasitics.
 
 The uniform 200 ps budgets of the first bank SDC were not met on the route-4
-top: 607 pins missed at SS and 770 at FF, while flat timing met those paths.
-The budgets per group above were drawn from that top, and on it every pin
-met them, with 17.0 ps left at SS and 0.6 ps at FF. The bank of clean-3 (the
-build of release 1.0) was built and signed off to them, but the top built on
-it did not keep them: 12 pins missed at SS, worst ``sym_addr[1]`` of
-``u_bank3`` at 234.4 ps against 200, and 97 at FF, worst ``tbl_done`` of
-``u_bank2`` at 41.9 ps short of its hold budget (``runs/clean-3.rst``),
-because the top's station registers were clocked up to 93 ps after the banks
-they face and its flow timed the banks through their own timing views.
+top (607 pins at SS and 770 at FF), while flat timing met those paths, so the
+budgets per group above were drawn from that top.
 
-The top's flow now holds itself to the budgets (``runs/budget-1.rst``). The
-bank's views stage writes the mean clock arrival at the bank's registers from
-its ``clk`` pin at each corner (``sdiv_bank/views/sdiv_bank_{SS,TT,FF}_clock.csv``;
-229.1, 170.0 and 136.1 ps), from which the budgets count. After the top's
-tree, each bank's ``clk`` pin is delayed and the early station leaves are
-delayed, so that the 1,302 station registers that face a bank come no more
-than 15 ps before its mean at SS and, but for the leaves that a cap leaves
-late, no more than 15 ps after it (a bank's mean is kept within 20 ps of the
-top's, for the scan pins). Every budgeted bank pin gets a flow constraint with
-the budget's required time, which repair then meets. On budget-2 every pin
-meets its setup budget at SS (worst +0.9 ps, ``rd_data[66]`` of ``u_bank1``),
-and one pin misses its hold budget at FF: ``scan_in[0]`` of ``u_bank3``,
--3.3 ps read on the top's side of its 52 ps boundary net. Neither budget-1 nor
-budget-2 is signed off: the top misses setup at SS on ``tx_ready``.
+How the top meets the budgets
+-----------------------------
 
-Since then (``runs/clean-4.rst``) the hold bound of each input also carries
-the delay of its boundary net at FF, since the check reads hold at the net's
-driver: it is measured on the tree's estimates when the constraints are
-written and again on the extracted wires by the routed repair round. The
-input port registers whose setup slack from a port is short are clocked
-within 5 ps before the top's mean, hold repair keeps the setup margin, and
-the touch-up round reads the port constraints after its extraction. On
-touch-2 (d7c4bcb) every pin of every copy meets its budget: worst +3.8 ps at
-SS and +3.2 ps at FF, both on ``tbl_done`` of ``u_bank3``, and ``scan_in[0]``
-of ``u_bank3`` has +18.4 ps at FF (``runs/clean-5.rst``); both levels
-give SIGNOFF PASS on that build. clean-5, the clean build of release 1.1,
-gives the same figures from the same files.
+The bank's views stage writes the mean clock arrival at the bank's registers
+from its ``clk`` pin at each corner
+(``sdiv_bank/views/sdiv_bank_{SS,TT,FF}_clock.csv``; 229.1, 170.0 and 136.1
+ps), from which the budgets count. After the top's tree, each bank's ``clk``
+pin and the early station leaves are delayed, so that the 1,302 station
+registers that face a bank come no more than 15 ps before its mean at SS and,
+but for the leaves that a cap leaves late, no more than 15 ps after it. A
+bank's mean is kept within 20 ps of the top's, for the scan pins.
 
-The layout of the current RTL first missed the setup budgets at SS on 23 pins
-(frame-2), all outputs and most of them read data into the egress reader's
-north data station, which the flow read as met. The flow counts an output from
-the arrival at the pin in the bank's timing view and from the mean in its
-clock view, while the check counts from the mean of the bank's registers timed
-flat, about 9 ps later, and reads the required time at the bank's output
-buffer, so the bank's own wire to its pin counts against the top
-(``runs/frame-3.rst``). The top's touch-up stage therefore runs the check's SS
-session on its input and moves each output constraint to the check's margin,
-with 10 ps more. It runs two rounds, because the nets that a round routes
-again add coupled wire to the read data nets beside them (up to 34 ps on
-frame-3). On frame-4 (1e0e654) every pin of every copy meets its budget: worst
-+5.2 ps at SS on ``rd_data[6]`` of ``u_bank0`` and +0.8 ps at FF on
-``tbl_wdata[14]`` of ``u_bank2`` (``runs/frame-4.rst``,
-``runs/bank_budgets.txt``).
+Every budgeted bank pin gets a flow constraint with the budget's required
+time, which repair then meets. The hold bound of each input also carries the
+delay of its boundary net at FF, since the check reads hold at the net's
+driver. That delay is measured on the tree's estimates when the constraints
+are written and again on the extracted wires by the routed repair round.
+
+The flow counts an output from the arrival at the pin in the bank's timing
+view, while the check counts from the mean of the bank's registers timed flat,
+about 9 ps later, and reads the required time at the bank's output buffer, so
+the bank's own wire to its pin counts against the top. The top's touch-up
+stage therefore writes the netlist and extraction of its input, runs the
+check's SS session on them, moves each output constraint to the check's margin
+with 10 ps more, and repairs on those constraints. It runs two rounds, because
+the nets that one round routes again add coupled wire to the read data nets
+beside them.
+
+On clean-6 (63cb494) every pin of every copy meets its budget: worst +5.2 ps
+at SS on ``rd_data[6]`` of ``u_bank0`` and +0.8 ps at FF on ``tbl_wdata[14]``
+of ``u_bank2`` (``runs/clean-6.rst``, ``runs/bank_budgets.txt``).

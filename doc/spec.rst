@@ -444,11 +444,8 @@ Port budgets count from the mean clock arrival at the level's own registers,
 as sign-off times them, so the top's insertion delay is not part of them. The
 top's tree gives a delay buffer to each port leaf whose registers arrive more
 than 25 ps before that mean at SS, and leaves the late ones as they are. In
-clean-5, the signed-off build of release 1.1, the south port registers arrive
-from 515.4 to 573.5 ps against a register mean of 534.1 ps at SS, up to
-+39.4 ps, and up to +35.5 ps at FF. In frame-4, the signed-off layout of the
-current RTL, every port register lies within -20.8 to +7.4 ps of the mean at SS
-and -13.8 to +11.5 ps at FF. Both are inside sign-off's 50 ps. Every
+clean-6, the signed-off build, every port register lies within -20.8 to +7.4 ps
+of the mean at SS and -13.8 to +11.5 ps at FF, inside sign-off's 50 ps. Every
 bank port is registered next to its pin, and every spine path to a bank pin
 has a station register, so each side of the boundary gets a share of one
 period.

@@ -262,3 +262,12 @@ The record of each run is the ``.rst`` file of its name.
      - bank +10.7, top +3.0, flat +3.0 (FF, sign-off)
      - 0
      - bank 0 / 15,137; top 0 / 82,782
+   * - clean-6
+     - both levels
+     - 63cb494
+     - make signoff from a clean checkout (release 1.2): SIGNED OFF, SIGNOFF PASS at both levels, also with --release; flat timing, the bank budgets (worst +5.2 ps at SS, +0.8 ps at FF) and every own check pass; every database of both levels is the file of frame-4's build; 3 h 52 min
+     - bank +34.9, top +30.1, flat +30.1 (sign-off)
+     - 0
+     - bank +10.7, top +3.0, flat +3.0 (FF, sign-off)
+     - 0
+     - bank 0 / 15,137; top 0 / 82,782

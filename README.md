@@ -10,43 +10,19 @@ vertical spine of crossbars, stations, index generator, egress reader,
 transmit mapper and AHB-Lite slave) with four copies of the hardened bank
 partition `sdiv_bank`, each with two division lanes and ten SRAMs.
 
-![routed engine with its four banks, run frame-4](runs/frame-4_sdiv_engine.png)
+![routed engine with its four banks, run clean-6](runs/clean-6_sdiv_engine.png)
 
-**Status.** The current RTL is signed off (`runs/frame-4.rst`,
-`runs/frame-5.rst`).
-Since release 1.1 the transmit mapper takes a new frame only at the edge that
-transfers the last beat before it, so a second strobe up to that edge
-replaces the waiting set (`doc/interface.rst`, Frames; the bench run `frames`
-checks it over the last 16 beats). `make signoff` at commit 0645f0b (frame-5)
-ended SIGNED OFF: SIGNOFF PASS at both levels (bank 28 checks passed, top 29),
-flat timing in both modes at SS and FF, the bank port budgets and every own
-check. Its layout stages were found up to date, by their content hashes, in
-the build of frame-4, where `make signoff` at 1e0e654 had laid out the top's
-two touch-up rounds on frame-1's routed repair round and failed only on the
-top's record (setup slack +30.1 ps against the +10.0 ps recorded from
-clean-3, renewed in 0645f0b). The bank is rebuilt from release 1.1's files.
-`signoff run --release` gives SIGNOFF PASS at both levels on that layout
-(`runs/release-frame-4.txt`). No clean checkout of the current RTL has been
-built from the RTL to GDS in one run yet.
-
-**Release 1.1**, the last build made from a clean checkout, is the RTL
-before that change. `make signoff` in a fresh clone of commit 9ee64c7
-(clean-5, `runs/clean-5.rst`) built both levels from their RTL to GDS and the
-hand-off views and ended SIGNED OFF after 5 hours 14 minutes, and `signoff run
---release` gives SIGNOFF PASS at both levels on that build
-(`runs/release-1.1.txt`). In that RTL a second strobe in the last 16 beats
-before the transmit boundary did not replace the waiting set.
-
-Release 1.0 (clean-3, commit 0596898, `runs/clean-3.rst`) gave SIGNOFF PASS
-at both levels but missed the bank port budgets at the top (12 pins at SS,
-worst by 34.4 ps, and 97 at FF, worst by 41.9 ps), because the top's station
-registers were clocked up to 93 ps after the banks they face. Since then the
-top's flow brings the stations to their banks' mean clock after the tree,
-holds every bank pin to its budget by path constraints of its own (the hold
-bound carrying the boundary net's delay), brings the input port registers to
-the mean clock, and repairs setup in its touch-up round on the constraints
-read after its extraction (commits b5ff46a to d7c4bcb; `runs/budget-1.rst`,
-`runs/clean-4.rst`). The bank is unchanged, byte for byte.
+**Status.** The current RTL, release 1.2, is signed off. `make signoff` in a
+fresh clone of commit 63cb494 with an empty `build/` (clean-6,
+`runs/clean-6.rst`) built both levels from their RTL to GDS and the hand-off
+views in 3 hours 52 minutes and ended SIGNED OFF: SIGNOFF PASS at both levels
+(bank 28 checks passed, top 29), flat timing in both modes at SS and FF, the
+bank port budgets and every own check. `signoff run --release` gives SIGNOFF
+PASS at both levels on that build (`runs/release-1.2.txt`). Release 1.1
+(clean-5, commit 9ee64c7) is the RTL before the transmit mapper took a new
+frame only at the edge that transfers the last beat before it. There a second
+strobe in the last 16 beats before the transmit boundary did not replace the
+waiting set (`doc/interface.rst`, Frames).
 
 The RTL is frozen, and later RTL changes need a reason from a report, a
 review or a failing test. The die is 206.604 x 402.840 um (83,228 um2), and
@@ -55,32 +31,30 @@ starting utilization).
 
 ## Targets and results
 
-The figures of the current RTL are from frame-4 (the layout of 1e0e654;
-`runs/frame-4.rst`) and its sign-off in frame-5 (0645f0b), where the bank,
-rebuilt from release 1.1's files, gives clean-5's figures. Figures on paths
-through the SRAMs, and power and IR drop, rest on the SRAMs' typical-only
-views and the specification's SRAM power, and are estimates.
+The figures are those of clean-6 (commit 63cb494; `runs/clean-6.rst`).
+Figures on paths through the SRAMs, and power and IR drop, rest on the SRAMs'
+typical-only views and the specification's SRAM power, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack at sign-off: bank +34.9 ps, top +30.1 ps; flat +30.1 ps | frame-5 |
-| hold at SS and FF | no negative slack | bank +10.7 ps (FF); top +3.0 ps (FF); flat +17.5 ps (SS), +3.0 ps (FF, both modes; +12.3 ps on paths inside the banks and +15.1 ps on paths across their boundary) | frame-5 |
-| sustained throughput | 8 bins per cycle | 8.000 | sign-off bench `workload`, frame-5 |
-| egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | sign-off bench `workload`, frame-5 |
-| bank size | about 22,000 cells as placed | 19,781 routed (planned size corrected to 17,000 before the trees) | frame-5 |
-| spine size | about 16,000 cells as placed | 28,371 routed (planned size corrected to 23,000 before the trees) | frame-4 |
-| engine size | about 104,000 cells and 40 SRAMs | 107,495 cells (28,371 and 4 x 19,781) and 40 SRAMs | frame-4 |
-| bank utilization | 56% starting | 55.98% | floorplan check, frame-5 |
-| partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, frame-5 |
-| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; met at SS (worst +5.2 ps, `rd_data[6]` of `u_bank0`) and at FF (worst +0.8 ps, `tbl_wdata[14]` of `u_bank2`; `runs/bank_budgets.txt`) | `scripts/check_bank_budgets.sh`, frame-5 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, frame-5 |
-| routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | frame-4 |
-| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57%, fed at 32 modelled bumps a rail (estimates) | frame-5 |
-| clock pin slew | 60 ps at TT | 53.4 ps at sign-off; own measure at register clock pins 58.6 (SS), 53.4 (TT), 52.5 ps (FF), and 36.2, 25.4 and 19.9 ps at the banks' `clk` pins | frame-5, `reports/clock_slew.rpt` of frame-4 |
-| port register skew | 50 ps from the mean at SS | 20.8 ps at sign-off; own measure of the clock arrival at SS: north group 523.9 to 544.4 ps, south group 519.3 to 547.5 ps, around the registers' mean of 540.1 ps | frame-5, floorplan record of frame-4 |
-| RTL coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, frame-5 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20; bank 29 of 30 (3 more proved equivalent) and 20 of 20 | sign-off mutants, frame-5 |
-| scan | full scan, chains per clock | 14,068 scan flops on 12 chains (8 through the banks), all shifted in simulation of the routed netlists | `scripts/check_scan_shift.sh`, frame-5 |
+| main clock | 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack at sign-off: bank +34.9 ps, top +30.1 ps; flat +30.1 ps | clean-6 |
+| hold at SS and FF | no negative slack | bank +10.7 ps (FF); top +3.0 ps (FF); flat +17.5 ps (SS), +3.0 ps (FF, both modes; +12.3 ps on paths inside the banks and +15.1 ps on paths across their boundary) | clean-6 |
+| sustained throughput | 8 bins per cycle | 8.000 | sign-off bench `workload`, clean-6 |
+| egress read latency | at most 8 cycles, equal for all banks | 7 for each of the four banks | sign-off bench `workload`, clean-6 |
+| bank size | about 22,000 cells as placed | 19,781 routed (planned size corrected to 17,000 before the trees) | clean-6 |
+| spine size | about 16,000 cells as placed | 28,371 routed (planned size corrected to 23,000 before the trees) | clean-6 |
+| engine size | about 104,000 cells and 40 SRAMs | 107,495 cells (28,371 and 4 x 19,781) and 40 SRAMs | clean-6 |
+| bank utilization | 56% starting | 55.98% | floorplan check, clean-6 |
+| partition channels | at most 10 um | 6.2 um between rows, 0 to the die edge | floorplan check, clean-6 |
+| port budgets | written for every partition port | per port group in `constraints/sdiv_bank.budgets.csv`; met at SS (worst +5.2 ps, `rd_data[6]` of `u_bank0`) and at FF (worst +0.8 ps, `tbl_wdata[14]` of `u_bank2`; `runs/bank_budgets.txt`) | `scripts/check_bank_budgets.sh`, clean-6 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT only) | `scripts/check_slvt.py` on the routed netlists, clean-6 |
+| routing layers | bank M1 to M6, top to M7, M8 and M9 power only | bank M2 to M6; top M2 to M7, with M8 and M9 carrying only the grid | clean-6 |
+| static IR drop | 2% per rail, shared 0.6% bank and 1.4% top | bank 0.32%; top 0.57%, fed at 32 modelled bumps a rail (estimates) | clean-6 |
+| clock pin slew | 60 ps at TT | 53.4 ps at sign-off; own measure at register clock pins 58.6 (SS), 53.4 (TT), 52.5 ps (FF), and 36.2, 25.4 and 19.9 ps at the banks' `clk` pins | clean-6, `reports/clock_slew.rpt` |
+| port register skew | 50 ps from the mean at SS | 20.8 ps at sign-off; own measure of the clock arrival at SS: north group 523.9 to 544.4 ps, south group 519.3 to 547.5 ps, around the registers' mean of 540.1 ps | clean-6, floorplan record |
+| RTL coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, clean-6 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20; bank 29 of 30 (3 more proved equivalent) and 20 of 20 | sign-off mutants, clean-6 |
+| scan | full scan, chains per clock | 14,068 scan flops on 12 chains (8 through the banks), all shifted in simulation of the routed netlists | `scripts/check_scan_shift.sh`, clean-6 |
 
 ## Using the repository
 
@@ -105,13 +79,10 @@ checks on the routed netlists: the pin order of the bank copies, flat timing
 (`scripts/flat_timing.sh`), the bank port budgets
 (`scripts/check_bank_budgets.sh`), the scan shift simulation
 (`scripts/check_scan_shift.sh`), the four-state reset simulation, the SLVT
-share, the IR-drop split and the floorplan check. It takes about six hours
+share, the IR-drop split and the floorplan check. It takes about four hours
 on 8 threads and fails unless both levels give SIGNOFF PASS and every own
-check passes. Its last run from a clean checkout, clean-5 (9ee64c7), took
-5 hours 14 minutes and ended SIGNED OFF (`runs/clean-5.rst`), with one
-touch-up round at the top where there are two now. On the current RTL it last
-ran on frame-5 (0645f0b), with the layout stages up to date from frame-4, and
-ended SIGNED OFF (`runs/frame-5.rst`).
+check passes. Its last run, clean-6 (63cb494), took 3 hours 52 minutes and
+ended SIGNED OFF (`runs/clean-6.rst`).
 
 The flow runs by stage and level, for example `make place BLOCK=sdiv_bank`
 (stages `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`,
